@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan,
+and again later from the requirements and the plan alone. Each finding below is a concrete case
+that failed on the plan as first written. The table gives the fix and the test or run that covers
+it. Bench runs are named by their ``+test`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - NSH at 14, one 128-byte TLV stripped from a 250-byte packet: output beat 0 needs input beats
+       0 and 2, which a shifter carrying one beat cannot form.
+     - serious
+     - Shift from -244 to +32 bytes, beat offset and byte shift registered per packet, the rewrite
+       reads delay line taps for input beats ``j - 1`` to ``j + 4``.
+     - ``strips``: strips of 4, 60, 64, 68, 128 and 244 bytes at NSH offsets 14, 50 and 114
+   * - R2
+     - IPv4, UDP and VXLAN-GPE (NSH at 50) with eight 28-byte TLVs ends at byte 282, beyond a
+       256-byte header window, and was made an exception.
+     - serious
+     - Six-beat header window (384 bytes). The walker takes two TLVs a stage over six stages and
+       waits for bytes that have not arrived.
+     - ``strips``: headers ending at bytes 254, 258, 282 and 366
+   * - R3
+     - NSH behind one MPLS label, or behind a VLAN tag, was parsed as *no NSH*.
+     - serious
+     - The parse graph of the interface document.
+     - ``encaps``: every encapsulation forwarded with SI decremented
+   * - R4
+     - SPIs 0x000401 and 0x000801 share an entry when SPI[9:0] indexes the table.
+     - moderate
+     - Four ways, each bank addressed by its own hash, the full SPI stored and compared.
+     - ``lookup``: SPIs that collide in one bank, both forwarded
+   * - R5
+     - A 200-byte IPv4/UDP/VXLAN-GPE packet with a 32-byte insert kept its old IPv4 total length
+       and UDP length.
+     - moderate
+     - The rewrite updates IPv4 total length and checksum, UDP length and IPv6 payload length.
+     - ``outer``: insert and strip over IPv4, IPv6 and GRE
+   * - R6
+     - A reset after beat 2 of an 8-beat packet left the traffic manager with a start and no end.
+     - moderate
+     - The egress ends an open packet with one closing beat on the first reset edge.
+     - ``reset_egress``: reset at every egress beat and at a grown packet's extra beat
+   * - R7
+     - A clock-gated control flop never sees a synchronous reset once its valid has cleared.
+     - moderate
+     - Only control flops are reset, and every clock gate's enable includes the internal reset.
+     - every run checks all egress control outputs from the first edge in reset; four-state
+       reset simulation
+   * - R8
+     - A packet right after power-on read a random path entry and could be forwarded.
+     - moderate
+     - An enable bit, cleared by reset and set by command; until then every data packet is an
+       exception to port 255.
+     - ``exceptions`` and ``config``: packets before and after the enable command
+   * - R9
+     - The plan said that the hop macros cannot turn, although their LEF allows R90.
+     - minor
+     - Macros stay R0 or MY because their pins are on horizontal M4.
+     - floorplan check: every macro R0 or MY
+   * - S1
+     - Forwarded IPv6/UDP/VXLAN-GPE packets left with the UDP checksum cleared, which an IPv6
+       receiver discards.
+     - serious
+     - Over IPv6 a nonzero UDP checksum is updated incrementally for the lengths, SI, NSH length,
+       removed and inserted bytes, with 0x0000 sent as 0xFFFF. A zero checksum is kept.
+     - ``outer`` and ``workload``: the model recomputes every forwarded IPv6 checksum
+   * - S2
+     - Editing the first fragment of an IPv4 datagram made its reassembly impossible.
+     - moderate
+     - An IPv4 fragment (more-fragments set or nonzero offset) is an exception to port 255.
+     - ``outer``: first and later fragments
+   * - S3
+     - A GRE packet with its checksum present, forwarded with only SI changed, kept a wrong GRE
+       checksum.
+     - moderate
+     - The GRE checksum is updated for the SI halfword. A strip or insert behind it stays an
+       exception.
+     - ``outer``: GRE with checksum and no strip or insert
+   * - S4
+     - A packet ending inside the NSH base header looked up stale bytes and could leave on another
+       path's egress port.
+     - moderate
+     - A packet that ends before ``N + 8`` is an exception to port 255 whatever the lookup found.
+     - ``exceptions``: truncated packet whose unused bytes hold an installed SPI

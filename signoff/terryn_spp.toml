@@ -1,0 +1,46 @@
+include = "signoff/terryn_spp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/terryn_spp.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+[platform]
+lef = ["build/platform/asap7/lef/asap7_tech_1x_201209.lef", "build/platform/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef", "build/platform/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef"]
+gds = ["build/platform/asap7/gds/asap7sc7p5t_28_R_220121a.gds", "build/platform/asap7/gds/asap7sc7p5t_28_L_220121a.gds"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/terryn_spp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/terryn_spp_shift.sdc"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the reset pin is asynchronous to core_clk and passes the two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift mode test_mode bypasses the synchronizer and the tester drives the reset in step with the scan clock"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL declares the scan ports with scan_out tied low"
