@@ -376,13 +376,16 @@ point and ``d = 4w - s_k`` the change of length, from -244 to +32 bytes.
 - GRE with its checksum present (only with ``k`` = ``w`` = 0): the GRE checksum is updated
   incrementally for the halfword that holds SI.
 
-All changed fields lie before ``E``, so the bytes ahead of the edit point keep their places.
+The IPv4 header checksum and the GRE checksum are updated on every forwarded packet, also when
+``d`` is zero, and 0x0000 is not replaced there. Every length field wraps modulo 65536. All
+changed fields lie before ``E``, so the bytes ahead of the edit point keep their places.
 
 Configuration commands
 ----------------------
 
 A one-beat packet with ``in_src_port`` = 255 and EtherType 0x88B5 at offset 12 is a configuration
-command. Any other packet, including a longer one with that EtherType, is handled as data.
+command. A packet shorter than 14 bytes has no EtherType and is never a command. Any other packet,
+including a longer one with that EtherType, is handled as data.
 
 .. list-table::
    :header-rows: 1
@@ -475,19 +478,24 @@ each edge in reset:
 
 - the ingress takes no beat, and a packet that was open at the ingress is closed, so that its later
   beats are dropped;
-- every packet inside the block is discarded, and no table is written;
+- every packet inside the block is discarded, and no table is written. A command whose table edge
+  came before the first edge in reset has taken effect, although its reply is lost;
 - the enable bit is cleared;
 - the egress presents an idle cycle, except at the first edge in reset when an output packet is
   open (its first beat has left and its last has not). The egress then presents one closing beat
   with ``out_valid``, ``out_end`` and ``out_exception`` high, ``out_start`` low, ``out_empty`` zero
   and the packet's ``out_src_port`` and ``out_eg_port``. It replaces the beat that was due.
 
+No packet state is defined at power-on, so the beat after the first edge in reset that follows
+power-on may be a closing beat. From the second edge in reset on, every output is defined.
+
 If ``rst_n`` is high at edge ``m`` after a reset, the first beat that can be taken is the one
 sampled at edge ``m + 4``, and it starts a packet only with ``in_start``. Its output follows at the
 usual latency.
 
 With ``test_mode`` high the synchronizer is bypassed and the block is in reset at edge ``e`` when
-``rst_n`` was low at edge ``e - 2``.
+``rst_n`` was low at edge ``e - 2``. ``test_mode`` must then be steady from four edges before a
+change of ``rst_n`` to four edges after it.
 
 Scan
 ----

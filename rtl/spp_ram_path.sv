@@ -1,0 +1,47 @@
+module spp_ram_path (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wd,
+  output logic [63:0] rd_data
+);
+
+  logic        ram_ce;
+  logic        ram_we;
+  logic [63:0] rd_out;
+  logic        read_done;
+
+  // no access while the scan chains shift
+  assign ram_ce = ce & ~scan_en;
+  assign ram_we = we & ~scan_en;
+
+  fakeram_256x64 u_ram (
+    .rd_out  (rd_out),
+    .addr_in (addr),
+    .we_in   (ram_we),
+    .wd_in   (wd),
+    .clk     (clk),
+    .ce_in   (ram_ce)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= ram_ce & ~ram_we;
+    end
+  end
+
+  // rd_out is loaded only after a read, because it is undefined in any other cycle
+  spp_gated_reg #(.WIDTH(64)) u_rd_data (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .d           (rd_out),
+    .q           (rd_data)
+  );
+
+endmodule
