@@ -37,7 +37,9 @@
       "+test=config",
       "+test=reset_egress",
       "+test=reset_traffic",
-      "+test=random"
+      "+test=random",
+      "+test=sweep",
+      "+test=walks"
     ]
   },
   "spec": "doc/interface.rst",

@@ -41,7 +41,7 @@ called stage ``Pc``.
      - both template banks read at ``t + 8``, 32 bytes at P9
    * - P4 to P9
      - TLV walker
-     - two TLVs a stage, beside the lookups
+     - up to two TLVs a stage, beside the lookups
    * - P10
      - edit control
      - exceptions, shift amount, template and header-field overlay
@@ -69,11 +69,14 @@ TLV walker
 
 A legal NSH header ends at byte 366 at most (offset 114 plus 63 words), inside the first six
 beats. In cycle ``c`` the walker can read bytes below ``64c``, and from cycle 6 every header
-byte. It runs in six stages (cycles 4 to 9) of two TLV steps each. A step whose length byte is not
-yet readable waits for the next stage. From cycle 6 four stages remain, so eight TLVs always
-finish by P9. ``TLV_MAX`` above 8 would need more stages than the latency allows, so the RTL
-accepts 4 to 8. Each step reads the length byte of the word at its position with a word
-multiplexer and adds ``1 + ceil(v / 4)`` words.
+byte. It runs in stages in cycles 4 to 9. A step whose length byte is not yet readable waits for
+the next stage. The first length byte lies below byte 126 and the second below byte 258, so the
+steps of cycles 4 and 5 never wait longer than one stage, and a walk still open after cycle ``c``
+(``c`` of 5 or more) has taken at least ``2c - 8`` TLVs. Two steps a stage in cycles 4 to 8 are
+therefore enough for eight TLVs, and cycle 9 only registers the result. ``TLV_MAX`` above 8 would
+need steps beyond the latency, so the RTL accepts 4 to 8. Each step selects the length byte of its
+word with an AND-OR multiplexer driven by sum-addressed lines, so no adder precedes the
+selection, and adds ``1 + ceil(v / 4)`` words.
 
 Rewrite and shifter
 ~~~~~~~~~~~~~~~~~~~

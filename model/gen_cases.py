@@ -2,7 +2,7 @@
 import argparse
 import random
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -1714,6 +1714,246 @@ def case_random():
     case.idle(LATENCY_TAIL)
     return case
 
+
+# position sweeps
+
+VLAN_TYPES = (0x8100, 0x88A8)
+GRE_FLAGS = ("", "c", "k", "s", "ck", "cs", "ks", "cks")
+NETWORKS = [("ipv4", options) for options in range(11)] + [("ipv6", 0)]
+
+SHAPES = [Encap(vlans=(0x8100,) * vlans, labels=labels)
+          for vlans in range(3) for labels in range(5)]
+SHAPES += [Encap(vlans=(0x8100,) * vlans, labels=labels, network=network, options=options,
+                 transport=transport, gre_flags=flags)
+           for vlans in range(3) for labels in range(5) for network, options in NETWORKS
+           for transport, flags in [("udp", "")] + [("gre", flags) for flags in GRE_FLAGS]]
+
+
+def retag(rng, encap):
+    return replace(encap, vlans=tuple(rng.choice(VLAN_TYPES) for _ in encap.vlans))
+
+
+def encap_at(rng, offset):
+    """A random encapsulation without a GRE checksum that puts NSH at the offset."""
+    shapes = [shape for shape in SHAPES
+              if shape.nsh_offset == offset and "c" not in shape.gre_flags]
+    return retag(rng, rng.choice(shapes))
+
+
+def set_protocol(value):
+    def tweak(data, layout):
+        if layout.ipv4 is not None:
+            data[layout.ipv4 + 9] = value
+        else:
+            data[layout.ipv6 + 6] = value
+    return tweak
+
+
+def sized_tlv(rng, size, remainder):
+    """A TLV of the given size whose value length leaves the remainder modulo 4."""
+    words = size // 4 - 1
+    value_length = 0 if words == 0 else min(4 * words - (4 - remainder) % 4, 127)
+    head = rng.randbytes(3) + bytes([rng.randrange(2) << 7 | value_length])
+    return head + rng.randbytes(4 * words)
+
+
+def walk_stages(offset, sizes, length):
+    """The walker stage, 4 to 8, that takes each TLV. Stages 4 and 5 read only the length
+    bytes inside the first 4 and 5 beats, so a walk waits for a TLV that starts later."""
+    header_end = offset + 4 * length
+    position = offset + 8
+    stages = []
+    for stage in range(4, 9):
+        for _ in range(2):
+            if len(stages) == spp.TLV_MAX or position >= header_end:
+                return stages
+            if stage < 6 and position + 3 >= BEAT * stage:
+                break
+            stages.append(stage)
+            position += sizes[len(stages) - 1]
+    return stages
+
+
+def case_sweep():
+    case = Case("sweep", 1111, "every VLAN and MPLS depth over IPv4 of every IHL and IPv6 with "
+                "UDP and GRE of every flag set, every strip count and template length, and "
+                "decoy headers behind other protocols")
+    case.reset()
+    rng = case.rng
+    templates = [case.new_template(index) for index in rng.sample(range(256), 4)]
+    route = Route(case, base=case.hop_block(128))
+    edits = [(k, w) for k in range(9) for w in range(9)] + [(k, 0) for k in range(9, 16)]
+    sis = {edit: route.si(k=edit[0], w=edit[1], ptr=rng.choice(templates)) for edit in edits}
+    case.set_enable(True)
+
+    # every edit in turn, in a shuffled order
+    order = []
+
+    def send(encap, edit=None, expect=None, note="", **options):
+        if edit is None:
+            if not order:
+                order.extend(rng.sample(edits, len(edits)))
+            edit = order.pop()
+        k, w = edit
+        if k <= spp.TLV_MAX:
+            tlvs = [rng.choice([4, 8, 12, 16, 20]) for _ in range(min(k + rng.randrange(3), 8))]
+            expect = expect or "forward"
+        else:
+            tlvs = [rng.choice([4, 8, 12]) for _ in range(rng.randrange(9))]
+            expect = expect or "exception 13"
+        case.send(encap, route.spi, sis[edit], tlvs, payload=rng.randrange(16), expect=expect,
+                  note=f"k={k} w={w} {note}".strip(), **options)
+
+    # the command opcode byte of a data packet is a tag or label byte here
+    def write_opcode_at_14(data, layout):
+        data[14] = OP_WRITE
+
+    # A decoy carries a VXLAN-GPE or GRE header that its own protocol field does not select,
+    # with a routed NSH behind it. GRE flags and decoy protocols turn over per L4 offset.
+    names = {6: "tcp", 17: "udp", 47: "gre"}
+    udp4_sums = ["good", "bad"]
+    udp6_sums = ["good", "bad", "good", "zero"]
+    turns = {}
+    for vlans in range(3):
+        for labels in range(5):
+            send(retag(rng, Encap(vlans=(0,) * vlans, labels=labels)))
+            for number, (network, options) in enumerate(NETWORKS):
+                shape = Encap(vlans=(0,) * vlans, labels=labels, network=network,
+                              options=options)
+                turn = number + 5 * vlans + labels
+                sums = udp4_sums if network == "ipv4" else udp6_sums
+                udp_sum = sums[turn % len(sums)]
+                extra = {"udp_sum": udp_sum}
+                if (vlans or labels) and turn % 2 == 0:
+                    extra["tweak"] = write_opcode_at_14
+                send(retag(rng, replace(shape, transport="udp")),
+                     note=f"udp checksum {udp_sum}", **extra)
+
+                at_l4 = turns.get(shape.nsh_offset, 0)
+                turns[shape.nsh_offset] = at_l4 + 1
+                flags = GRE_FLAGS[at_l4 % len(GRE_FLAGS)]
+                gre = retag(rng, replace(shape, transport="gre", gre_flags=flags))
+                gre_sum = ("good", "bad")[turn % 2]
+                if "c" in flags:
+                    send(gre, (0, 0), gre_sum=gre_sum, note=f"gre checksum {gre_sum}")
+                else:
+                    send(gre)
+
+                for transport, protocols in (("udp", (6, 47)), ("gre", (6, 17))):
+                    protocol = protocols[at_l4 % 2]
+                    decoy = retag(rng, replace(shape, transport=transport,
+                                               gre_flags=rng.choice(GRE_FLAGS)))
+                    case.send(decoy, route.spi, sis[(0, 0)], payload=0, expect="exception 2",
+                              note=f"{names[protocol]} carrying {transport}",
+                              tweak=set_protocol(protocol))
+    case.idle(LATENCY_TAIL)
+    return case
+
+
+def split_sizes(rng, total, parts):
+    """Random sizes of TLVs, 4 to 132 bytes each, that add up to the total."""
+    sizes = []
+    for left in range(parts, 0, -1):
+        low = max(4, total - 132 * (left - 1))
+        high = min(132, total - 4 * (left - 1))
+        sizes.append(4 * rng.randint(low // 4, high // 4))
+        total -= sizes[-1]
+    return sizes
+
+
+def case_walks():
+    case = Case("walks", 1112, "TLV walks that wait for late beats at stages 4 and 5, with "
+                "large first TLVs, odd and whole-word value lengths, strips of every count, "
+                "chain errors and nine TLVs")
+    case.reset()
+    rng = case.rng
+    template = case.new_template(rng.randrange(256))
+    route = Route(case)
+    edits = [(k, 0) for k in range(9)] + [(k, rng.randrange(1, 9)) for k in range(9)]
+    sis = {edit: route.si(k=edit[0], w=edit[1], ptr=template) for edit in edits}
+    case.set_enable(True)
+
+    # Stage 4 waits only for a second TLV at byte 254, behind a first TLV of 132 bytes at
+    # N = 114, and stage 5 for a third or fourth TLV that starts at byte 318 or later.
+    def draw(schedule, area=244):
+        first_wait = schedule[0] == 1
+        late = {(2, 1): 4, (2, 0): 3, (1, 1): 3}.get(schedule[:2])
+        while True:
+            if first_wait:
+                offset, sizes = 114, [132]
+            else:
+                offset, sizes = rng.randrange(14 if late is None else 86, 115, 4), []
+            edit_point = offset + 8
+            if late is not None:
+                reach = edit_point + area - 4 * (9 - late)
+                if reach < 318:
+                    continue
+                start = rng.randrange(318, reach + 1, 4)
+                sizes += split_sizes(rng, start - edit_point - sum(sizes),
+                                     late - 1 - len(sizes))
+            used = sum(sizes)
+            total = rng.randrange(used + 4 * (8 - len(sizes)), area + 1, 4)
+            sizes += split_sizes(rng, total - used, 8 - len(sizes))
+            stages = walk_stages(offset, sizes, 2 + total // 4)
+            if tuple(stages.count(stage) for stage in range(4, 9)) == schedule:
+                return offset, sizes
+
+    # TLVs taken by stages 4 to 8: no wait, a wait at stage 4, at stage 5 or at both
+    schedules = [(2, 2, 2, 2, 0), (1, 2, 2, 2, 1), (2, 1, 2, 2, 1), (2, 0, 2, 2, 2),
+                 (1, 1, 2, 2, 2)]
+    plans = []
+    for schedule in schedules:
+        for _ in range(30):
+            offset, sizes = draw(schedule)
+            plans.append((offset, sizes, 2 + sum(sizes) // 4, "eight tlvs"))
+        for _ in range(6):
+            offset, sizes = draw(schedule)
+            sizes = sizes[:rng.randint(3, 7)]
+            plans.append((offset, sizes, 2 + sum(sizes) // 4, f"{len(sizes)} tlvs"))
+        for _ in range(4):
+            offset, sizes = draw(schedule, area=240)
+            sizes.append(4 * rng.randint(1, (244 - sum(sizes)) // 4))
+            plans.append((offset, sizes, 2 + sum(sizes) // 4, "nine tlvs"))
+
+        # the header ends inside the last TLV taken
+        for _ in range(6):
+            ends = []
+            while not ends:
+                offset, sizes = draw(schedule)
+                ends = [index for index in range(2, 9) if sizes[index - 1] > 4]
+            sizes = sizes[:rng.choice(ends)]
+            inside = rng.randint(1, sizes[-1] // 4 - 1)
+            plans.append((offset, sizes, 2 + sum(sizes) // 4 - inside, "last tlv beyond h"))
+    rng.shuffle(plans)
+
+    modes = ["whole words", "odd", "mixed"]
+    for number, (offset, sizes, length, note) in enumerate(plans):
+        mode = modes[number % 3]
+        if mode == "whole words":
+            remainders = [0] * len(sizes)
+        elif mode == "odd":
+            remainders = [rng.choice([1, 3]) for _ in sizes]
+        else:
+            remainders = [rng.randrange(4) for _ in sizes]
+        tlvs = [sized_tlv(rng, size, remainder) for size, remainder in zip(sizes, remainders)]
+        stages = walk_stages(offset, sizes, length)
+        k = number % (min(len(sizes), spp.TLV_MAX) + 1)
+        w = edits[9 + k][1] if number % 4 == 3 else 0
+        if note == "nine tlvs":
+            expect = "exception 12"
+        elif note == "last tlv beyond h":
+            expect = "exception 11"
+        elif length - sum(sizes[:k]) // 4 + w > 63:
+            expect = "exception 14"
+        else:
+            expect = "forward"
+        case.send(encap_at(rng, offset), route.spi, sis[(k, w)], tlvs,
+                  nsh={"length": length}, payload=rng.randrange(32), expect=expect,
+                  note=f"{note}, {mode}, stages {''.join(map(str, stages))}, k={k} w={w}")
+    case.idle(LATENCY_TAIL)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "encaps": case_encaps,
@@ -1725,6 +1965,8 @@ CASES = {
     "reset_egress": case_reset_egress,
     "reset_traffic": case_reset_traffic,
     "random": case_random,
+    "sweep": case_sweep,
+    "walks": case_walks,
 }
 
 
