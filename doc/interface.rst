@@ -213,7 +213,7 @@ The TLV walk starts at ``N + 8`` and steps over one TLV at a time. It stops with
 - a *TLV chain error*, when length is below 2 or a TLV ends beyond ``H``;
 - *too many TLVs*, when ``TLV_MAX`` TLVs end before ``H``.
 
-``TLV_MAX`` is 8 in this implementation. The TLV ends are measured from ``N + 8``: ``s_i`` is the
+``TLV_MAX`` is 4 in this implementation. The TLV ends are measured from ``N + 8``: ``s_i`` is the
 number of bytes that the first ``i`` TLVs occupy.
 
 Path lookup

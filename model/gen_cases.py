@@ -815,7 +815,7 @@ def case_strips():
         64: [([64, 16], 1), ([16, 16, 32], 3)],
         68: [([4, 64, 28], 2), ([36, 32], 2)],
         128: [([32, 32, 64, 8], 3), ([128], 1)],
-        244: [([132, 112], 2), ([36, 28, 32, 24, 40, 20, 32, 32], 8)],
+        244: [([132, 112], 2), ([132, 104, 4, 4], 4)],
     }
     packets = []
     for offset in encaps:
@@ -834,7 +834,7 @@ def case_strips():
     encaps[70] = IPV6_UDP
     routes[70] = Route(case)
     for tlvs, k in ([[4, 8, 12], 2], [[128, 64], 1], [[132, 112], 2], [[60, 4], 1],
-                    [[36, 28, 32, 24, 40, 20, 32, 32], 7]):
+                    [[36, 132, 44, 32], 3]):
         packets.append((70, tlvs, k, 0, f"strip {sum(tlvs[:k])} over ipv6"))
     packets.append((70, [64, 64, 8], 2, 5, "replace 128 by 20 over ipv6"))
 
@@ -889,11 +889,13 @@ def case_lookup():
     # spi d collides with a in bank 0, with b in bank 1 and with c in bank 2
     spi_d = case.new_spi()
     hashes = path_hashes(spi_d)
-    route_a = Route(case, colliding(0, hashes[0]), bank=0)
-    route_b = Route(case, colliding(1, hashes[1]), bank=1)
-    route_c = Route(case, colliding(2, hashes[2]), bank=2)
-    route_d = Route(case, spi_d, bank=3)
-    route_e = Route(case, colliding(0, path_hashes(route_a.spi)[0]), bank=1)
+    # each bank's own range check decides, so every route has an SI range of its own
+    ranges = [(40 + 7 * number, 200 + 9 * number) for number in range(5)]
+    route_a = Route(case, colliding(0, hashes[0]), 0, *ranges[0])
+    route_b = Route(case, colliding(1, hashes[1]), 1, *ranges[1])
+    route_c = Route(case, colliding(2, hashes[2]), 2, *ranges[2])
+    route_d = Route(case, spi_d, 3, *ranges[3])
+    route_e = Route(case, colliding(0, path_hashes(route_a.spi)[0]), 1, *ranges[4])
     collisions = [(route, route.si()) for route in (route_a, route_b, route_c, route_d, route_e)]
 
     # spi l in banks 1 and 3, bank 0 holding it without the valid bit; spi f in banks 0 and 2
@@ -943,6 +945,17 @@ def case_lookup():
     functions = Route(case)
     sis_nf = [functions.si(nf=nf) for nf in range(8)]
     case.write_hop(functions.index(sis_nf[0]), hop_value(77, rng=rng, bit39=1), note="bit 39 set")
+
+    # An unwritten hop entry can read as an exception to port 255, which would hide a range
+    # check that let the SI through, so the entries behind every range hold a forward.
+    outside = [(route, si) for route, _ in collisions
+               for si in (route.si_min - 1, route.si_max + 1)]
+    outside += [(range_10_20, si) for si in (9, 21, 255, 1)] + [(range_1_1, 2)]
+    outside += [(range_250_255, 249)] + [(range_empty, si) for si in (3, 4, 5, 255)]
+    for route, si in outside:
+        if route.index(si) not in case.hop:
+            case.write_hop(route.index(si), hop_value(case.port(), rng=rng),
+                           note=f"spi {route.spi:06x} si {si} outside the range")
     case.set_enable(True)
 
     def send(spi, si, expect="forward", note="", **options):
@@ -952,6 +965,8 @@ def case_lookup():
 
     for route, si in collisions:
         send(route.spi, si, note=f"installed in bank {route.bank}")
+        send(route.spi, route.si_min - 1, "exception 7", f"below range in bank {route.bank}")
+        send(route.spi, route.si_max + 1, "exception 7", f"above range in bank {route.bank}")
     send(spi_l, 200, f"forward port={port_l1}", "banks 1 and 3")
     send(route_f.spi, si_f, note="banks 0 and 2")
     case.write_path(1, address_l[1], path_value(spi_l, 1, 255, base_l1, 0, rng=rng),
@@ -1021,6 +1036,19 @@ def zero_sum_frame(case, spi, si, tlvs, length, after_edit):
     return bytes(data), layout
 
 
+def udp6_frame_leaving_with(case, encap, spi, si, tlvs, length, checksum):
+    """An IPv6/UDP frame with a correct UDP checksum that leaves the edit with the given one."""
+    rng = case.rng
+    data, layout = make_frame(rng, encap, make_nsh(rng, spi, si, tlvs), length=length)
+    data = bytearray(data)
+    spot = layout.udp + (len(data) - 8 - layout.udp & ~1)
+    output = spp.data_packet(case.planned_tables(), data, len(data)).data
+    word = u16(data, spot)
+    put16(data, spot, (word - udp6_sum(output, layout) + (~checksum & 0xFFFF)) % 0xFFFF)
+    put16(data, layout.udp + 6, udp_checksum(data, layout))
+    return bytes(data), layout
+
+
 def case_outer():
     case = Case("outer", 1105, "outer lengths and checksums over IPv4, IPv6 and GRE for "
                 "inserts and strips, IPv4 fragments, GRE checksum and zero UDP checksums")
@@ -1078,6 +1106,21 @@ def case_outer():
         if after_edit:
             case.expect_field(t, layout.udp + 6, 0xFFFF, "udp checksum 0xffff")
 
+    # Every UDP offset over IPv6 (54 to 78) leaves a checksum and its complement, so each
+    # checksum bit is seen both set and clear at each place in the beat.
+    for depth in range(7):
+        vlans = min(depth, 2)
+        encap = Encap(vlans=tuple(rng.choice((0x8100, 0x88A8)) for _ in range(vlans)),
+                      labels=depth - vlans, network="ipv6", transport="udp")
+        for checksum in (0x5AA5, 0xA55A):
+            edit = rng.choice(edits)
+            length = encap.nsh_offset + 8 + sum(tlvs) + rng.randrange(16, 200)
+            data, layout = udp6_frame_leaving_with(case, encap, route.spi, sis[edit], tlvs,
+                                                   length, checksum)
+            t = case.packet(data, rng.randrange(255), f"{encap.name} k={edit[0]} w={edit[1]} "
+                            f"udp checksum {checksum:04x} after the edit", "forward")
+            case.expect_field(t, layout.udp + 6, checksum, f"udp checksum {checksum:04x}")
+
     # gre checksum with k = w = 0
     for encap in (Encap(network="ipv4", transport="gre", gre_flags="c"),
                   Encap(network="ipv6", transport="gre", gre_flags="cks"),
@@ -1106,7 +1149,7 @@ def case_exceptions():
     pointer = case.new_template(rng.randrange(256))
     si_forward = route.si(port=40)
     si_strip = route.si(port=41, k=1)
-    si_k3, si_k9, si_k15 = (route.si(port=42, k=k) for k in (3, 9, 15))
+    si_k3, si_k5, si_k15 = (route.si(port=42, k=k) for k in (3, 5, 15))
     si_w1, si_w5, si_w8 = (route.si(port=43, k=1, w=w, ptr=pointer) for w in (1, 5, 8))
     si_insert = route.si(port=44, w=8, ptr=pointer)
     si_nf = {nf: route.si(port=50 + nf, nf=nf) for nf in (1, 2, 3, 4, 5, 6, 7)}
@@ -1181,24 +1224,26 @@ def case_exceptions():
     send(IPV4_UDP, si_forward, [], "exception 11 port=40", "length 1", nsh={"length": 1})
     send(ETH, si_forward, [make_tlv(rng, 24)[:8]], "exception 11 port=40",
          "tlv of 24 bytes in 8")
-    send(IPV6_UDP, si_forward, [4, 8, 4, 4, 4, 4, 4, make_tlv(rng, 132)[:8]],
-         "exception 11 port=40", "eighth tlv ends beyond the header")
+    send(IPV6_UDP, si_forward, [4, 8, 4, make_tlv(rng, 132)[:8]],
+         "exception 11 port=40", "fourth tlv ends beyond the header")
     send(ETH, si_forward, [4, 8], "exception 11 port=40", "tlv across the header end",
          nsh={"length": 4})
 
     # 12: too many tlvs
-    send(ETH, si_forward, [4] * 9, "exception 12 port=40", "nine tlvs")
-    send(IPV4_UDP, si_forward, [8] * 8, "exception 12 port=40", "eight tlvs and a spare word",
+    send(ETH, si_forward, [4] * 5, "exception 12 port=40", "five tlvs")
+    send(IPV4_UDP, si_forward, [8] * 4, "exception 12 port=40", "four tlvs and a spare word",
          nsh={"extra": bytes(4)})
-    send(ETH, si_forward, [8] * 8 + [make_tlv(rng, 132)[:4]], "exception 12 port=40",
-         "ninth tlv ends beyond the header")
-    send(IPV4_UDP, si_forward, [8] * 8, note="eight tlvs")
+    send(ETH, si_forward, [8] * 4 + [make_tlv(rng, 132)[:4]], "exception 12 port=40",
+         "fifth tlv ends beyond the header")
+    send(DEEPEST, si_forward, [132, 4, 4, 100, 4], "exception 12 port=40",
+         "five tlvs to byte 366, a wait at stage 4")
+    send(IPV4_UDP, si_forward, [8] * 4, note="four tlvs")
 
     # 13: k beyond the tlv count
     send(ETH, si_strip, [], "exception 13 port=41", "k 1, no tlvs")
     send(IPV4_UDP, si_k3, [4, 8], "exception 13 port=42", "k 3, two tlvs")
-    send(ETH, si_k9, [4] * 8, "exception 13 port=42", "k 9, eight tlvs")
-    send(IPV6_UDP, si_k15, [4] * 8, "exception 13 port=42", "k 15, eight tlvs")
+    send(ETH, si_k5, [4] * 4, "exception 13 port=42", "k 5, four tlvs")
+    send(IPV6_UDP, si_k15, [4] * 4, "exception 13 port=42", "k 15, four tlvs")
     send(IPV6_UDP, si_k3, [4, 8, 12], note="k 3, three tlvs")
 
     # 14: new length above 63
@@ -1221,7 +1266,7 @@ def case_exceptions():
     send(ETH, 7, [4], "exception 4", "version 1, missing spi", spi=spi_miss,
          nsh={"version": 1})
     send(IPV4_UDP, si_nf[2], [], "exception 9", "next function 2, length 0", nsh={"length": 0})
-    send(IPV4_UDP, si_k15, [4] * 9, "exception 12", "nine tlvs, k 15")
+    send(IPV4_UDP, si_k15, [4] * 5, "exception 12", "five tlvs, k 15")
     send(Encap(network="ipv4", transport="gre", gre_flags="c"), si_k3, [4],
          "exception 13", "k 3, one tlv, gre checksum")
     send(IPV4_UDP, si_forward, [4], "exception 2", "fragment, truncated", fragment=(1, 0),
@@ -1443,8 +1488,8 @@ def case_reset_egress():
 
 
 def case_reset_traffic():
-    case = Case("reset_traffic", 1109, "resets inside mixed traffic with writes in flight, a "
-                "one-cycle reset, a long reset and a reset with test_mode high")
+    case = Case("reset_traffic", 1109, "resets inside mixed traffic with writes in flight, "
+                "two one-cycle resets, a long reset and a reset with test_mode high")
     case.reset()
     rng = case.rng
     route = Route(case)
@@ -1457,7 +1502,7 @@ def case_reset_traffic():
         (route.si(port=24, nf=1), [4], "exception 8"),
         (0, [4], "exception 5"),
     ]
-    spare_templates = rng.sample([index for index in range(256) if index != pointer], 3)
+    spare_templates = rng.sample([index for index in range(256) if index != pointer], 5)
     for index in spare_templates:
         case.new_template(index)
     spare_hops = [route.index(si) for si in range(100, 103)]
@@ -1497,7 +1542,7 @@ def case_reset_traffic():
         traffic(10)
 
     def in_flight(first, writes):
-        """Three writes whose table edges fall 2 before, at and 2 after the first reset edge."""
+        """Writes two cycles apart, the first with its table edge 2 before the first reset edge."""
         reads = []
         for number, (table, key) in enumerate(writes):
             t = first - spp.TABLE_EDGE[table] - 2 + 2 * number
@@ -1520,9 +1565,16 @@ def case_reset_traffic():
     first = case.now + 20
     case.send(IPV4_UDP, route.spi, kinds[0][0], [4], length=5 * BEAT - 9, at=first - 16,
               expect="forward port=20 cut", note="open at the reset")
-    reads = in_flight(first, [(TEMPLATE, index) for index in spare_templates])
+    reads = in_flight(first, [(TEMPLATE, index) for index in spare_templates[:3]])
     case.send(ETH, route.spi, kinds[0][0], [4], length=64, expect="discarded")
     case.reset(edges=3, first=first)
+    after_reset(reads)
+
+    # Reset of one cycle with template writes that started 2 to 10 edges before it. Only a
+    # reset this short shows a pipeline stage that the reset failed to clear.
+    first = case.now + 12
+    reads = in_flight(first, [(TEMPLATE, index) for index in spare_templates])
+    case.reset(edges=1, first=first)
     after_reset(reads)
 
     # reset of one cycle with hop writes in flight and a packet open at the ingress
@@ -1628,7 +1680,7 @@ def case_random():
         si = rng.choices([rng.randint(max(state[2], 1), max(state[3], 1)), rng.randrange(256), 0],
                          weights=[90, 8, 2])[0]
         encap = rng.choice(RANDOM_ENCAPS)
-        count = rng.choices([0, 1, 2, 3, 4, 8, 9], weights=[10, 25, 20, 20, 12, 5, 3])[0]
+        count = rng.choices([0, 1, 2, 3, 4, 5], weights=[10, 25, 20, 20, 17, 3])[0]
         tlvs = [rng.choice([4, 4, 8, 8, 12, 16, 20, 32, 64, 132]) for _ in range(count)]
         while sum(tlvs) > 244:
             tlvs.pop()
@@ -1782,7 +1834,8 @@ def case_sweep():
     rng = case.rng
     templates = [case.new_template(index) for index in rng.sample(range(256), 4)]
     route = Route(case, base=case.hop_block(128))
-    edits = [(k, w) for k in range(9) for w in range(9)] + [(k, 0) for k in range(9, 16)]
+    edits = [(k, w) for k in range(spp.TLV_MAX + 1) for w in range(9)]
+    edits += [(k, 0) for k in range(spp.TLV_MAX + 1, 16)]
     sis = {edit: route.si(k=edit[0], w=edit[1], ptr=rng.choice(templates)) for edit in edits}
     case.set_enable(True)
 
@@ -1796,10 +1849,11 @@ def case_sweep():
             edit = order.pop()
         k, w = edit
         if k <= spp.TLV_MAX:
-            tlvs = [rng.choice([4, 8, 12, 16, 20]) for _ in range(min(k + rng.randrange(3), 8))]
+            count = min(k + rng.randrange(3), spp.TLV_MAX)
+            tlvs = [rng.choice([4, 8, 12, 16, 20]) for _ in range(count)]
             expect = expect or "forward"
         else:
-            tlvs = [rng.choice([4, 8, 12]) for _ in range(rng.randrange(9))]
+            tlvs = [rng.choice([4, 8, 12]) for _ in range(rng.randrange(spp.TLV_MAX + 1))]
             expect = expect or "exception 13"
         case.send(encap, route.spi, sis[edit], tlvs, payload=rng.randrange(16), expect=expect,
                   note=f"k={k} w={w} {note}".strip(), **options)
@@ -1863,14 +1917,16 @@ def split_sizes(rng, total, parts):
 
 def case_walks():
     case = Case("walks", 1112, "TLV walks that wait for late beats at stages 4 and 5, with "
-                "large first TLVs, odd and whole-word value lengths, strips of every count, "
-                "chain errors and nine TLVs")
+                "large first TLVs, odd and whole-word value lengths, strips of every count and "
+                "above the TLV count, chain errors and too many TLVs")
     case.reset()
     rng = case.rng
     template = case.new_template(rng.randrange(256))
     route = Route(case)
-    edits = [(k, 0) for k in range(9)] + [(k, rng.randrange(1, 9)) for k in range(9)]
+    full = spp.TLV_MAX
+    edits = [(k, 0) for k in range(full + 2)] + [(k, rng.randrange(1, 9)) for k in range(full + 1)]
     sis = {edit: route.si(k=edit[0], w=edit[1], ptr=template) for edit in edits}
+    inserted = dict(edits[full + 2:])
     case.set_enable(True)
 
     # Stage 4 waits only for a second TLV at byte 254, behind a first TLV of 132 bytes at
@@ -1885,49 +1941,61 @@ def case_walks():
                 offset, sizes = rng.randrange(14 if late is None else 86, 115, 4), []
             edit_point = offset + 8
             if late is not None:
-                reach = edit_point + area - 4 * (9 - late)
+                reach = edit_point + area - 4 * (full + 1 - late)
                 if reach < 318:
                     continue
                 start = rng.randrange(318, reach + 1, 4)
                 sizes += split_sizes(rng, start - edit_point - sum(sizes),
                                      late - 1 - len(sizes))
             used = sum(sizes)
-            total = rng.randrange(used + 4 * (8 - len(sizes)), area + 1, 4)
-            sizes += split_sizes(rng, total - used, 8 - len(sizes))
+            total = rng.randrange(used + 4 * (full - len(sizes)), area + 1, 4)
+            sizes += split_sizes(rng, total - used, full - len(sizes))
             stages = walk_stages(offset, sizes, 2 + total // 4)
-            if tuple(stages.count(stage) for stage in range(4, 9)) == schedule:
+            if tuple(stages.count(stage) for stage in (4, 5, 6)) == schedule:
                 return offset, sizes
 
-    # TLVs taken by stages 4 to 8: no wait, a wait at stage 4, at stage 5 or at both
-    schedules = [(2, 2, 2, 2, 0), (1, 2, 2, 2, 1), (2, 1, 2, 2, 1), (2, 0, 2, 2, 2),
-                 (1, 1, 2, 2, 2)]
+    # TLVs taken by stages 4 to 6: no wait, a wait at stage 4, at stage 5 or at both
+    schedules = [(2, 2, 0), (1, 2, 1), (2, 1, 1), (2, 0, 2), (1, 1, 2)]
     plans = []
     for schedule in schedules:
         for _ in range(30):
             offset, sizes = draw(schedule)
-            plans.append((offset, sizes, 2 + sum(sizes) // 4, "eight tlvs"))
+            plans.append((offset, sizes, 2 + sum(sizes) // 4, "walk"))
         for _ in range(6):
             offset, sizes = draw(schedule)
-            sizes = sizes[:rng.randint(3, 7)]
-            plans.append((offset, sizes, 2 + sum(sizes) // 4, f"{len(sizes)} tlvs"))
-        for _ in range(4):
-            offset, sizes = draw(schedule, area=240)
-            sizes.append(4 * rng.randint(1, (244 - sum(sizes)) // 4))
-            plans.append((offset, sizes, 2 + sum(sizes) // 4, "nine tlvs"))
+            sizes = sizes[:rng.randint(2, full - 1)]
+            plans.append((offset, sizes, 2 + sum(sizes) // 4, "walk"))
+
+        # one to three TLVs beyond the last one taken, every second ending beyond H
+        for number in range(6):
+            extra = 1 + number % 3
+            offset, sizes = draw(schedule, area=244 - 4 * extra)
+            total = rng.randrange(4 * extra, min(244 - sum(sizes), 132 * extra) + 1, 4)
+            sizes += split_sizes(rng, total, extra)
+            length = 2 + sum(sizes) // 4
+            if number % 2 and sizes[-1] > 4:
+                length -= rng.randint(1, sizes[-1] // 4 - 1)
+            plans.append((offset, sizes, length, "too many"))
 
         # the header ends inside the last TLV taken
         for _ in range(6):
             ends = []
             while not ends:
                 offset, sizes = draw(schedule)
-                ends = [index for index in range(2, 9) if sizes[index - 1] > 4]
+                ends = [index for index in range(2, full + 1) if sizes[index - 1] > 4]
             sizes = sizes[:rng.choice(ends)]
             inside = rng.randint(1, sizes[-1] // 4 - 1)
             plans.append((offset, sizes, 2 + sum(sizes) // 4 - inside, "last tlv beyond h"))
+
+        # a strip count above the TLV count, up to one above TLV_MAX
+        for _ in range(6):
+            offset, sizes = draw(schedule)
+            sizes = sizes[:rng.randint(1, full)]
+            plans.append((offset, sizes, 2 + sum(sizes) // 4, "k above the count"))
     rng.shuffle(plans)
 
     modes = ["whole words", "odd", "mixed"]
-    for number, (offset, sizes, length, note) in enumerate(plans):
+    for number, (offset, sizes, length, kind) in enumerate(plans):
         mode = modes[number % 3]
         if mode == "whole words":
             remainders = [0] * len(sizes)
@@ -1937,16 +2005,22 @@ def case_walks():
             remainders = [rng.randrange(4) for _ in sizes]
         tlvs = [sized_tlv(rng, size, remainder) for size, remainder in zip(sizes, remainders)]
         stages = walk_stages(offset, sizes, length)
-        k = number % (min(len(sizes), spp.TLV_MAX) + 1)
-        w = edits[9 + k][1] if number % 4 == 3 else 0
-        if note == "nine tlvs":
+        if kind == "k above the count":
+            k, w = rng.randint(len(sizes) + 1, full + 1), 0
+        else:
+            k = number % (min(len(sizes), full) + 1)
+            w = inserted[k] if number % 4 == 3 else 0
+        if kind == "too many":
             expect = "exception 12"
-        elif note == "last tlv beyond h":
+        elif kind == "last tlv beyond h":
             expect = "exception 11"
+        elif kind == "k above the count":
+            expect = "exception 13"
         elif length - sum(sizes[:k]) // 4 + w > 63:
             expect = "exception 14"
         else:
             expect = "forward"
+        note = f"{len(sizes)} tlvs" if kind == "walk" else f"{len(sizes)} tlvs, {kind}"
         case.send(encap_at(rng, offset), route.spi, sis[(k, w)], tlvs,
                   nsh={"length": length}, payload=rng.randrange(32), expect=expect,
                   note=f"{note}, {mode}, stages {''.join(map(str, stages))}, k={k} w={w}")

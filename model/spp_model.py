@@ -2,7 +2,7 @@ from dataclasses import dataclass, field
 
 BEAT = 64
 LATENCY = 14
-TLV_MAX = 8
+TLV_MAX = 4
 CPU_PORT = 255
 
 ETHERTYPE_NSH = 0x894F
