@@ -26,8 +26,8 @@ it. Bench runs are named by their ``+test`` plusarg.
      - IPv4, UDP and VXLAN-GPE (NSH at 50) with eight 28-byte TLVs ends at byte 282, beyond a
        256-byte header window, and was made an exception.
      - serious
-     - Six-beat header window (384 bytes). The walker takes up to two TLVs a stage in cycles 4 to 8 and
-       waits for bytes that have not arrived.
+     - Six-beat header window (384 bytes). The walker takes one TLV a stage in cycles 4 to 7,
+       when each length byte it needs has already arrived.
      - ``strips``: headers ending at bytes 254, 258, 282 and 366
    * - R3
      - NSH behind one MPLS label, or behind a VLAN tag, was parsed as *no NSH*.

@@ -39,15 +39,19 @@ called stage ``Pc``.
    * - P8, P9
      - template read
      - both template banks read at ``t + 8``, 32 bytes at P9
-   * - P4 to P9
+   * - P4 to P8
      - TLV walker
-     - up to two TLVs a stage, beside the lookups
-   * - P10
+     - one TLV a stage in cycles 4 to 7, beside the lookups, and the final checks in cycle 8
+   * - P9, P10
      - edit control
-     - exceptions, shift amount, template and header-field overlay
+     - exceptions, shift amount, new length fields and the removed-region mask at P9, template
+       placement, header-field overlay and checksum base at P10
+   * - P10, P11
+     - checksum
+     - removed-byte sum from the taps in cycle 10, finished IPv6 UDP checksum field at P11
    * - P11, P12
      - rewrite
-     - beat pair select, byte shift and merge; removed-byte checksum
+     - beat pair select, byte shift and merge
    * - P13
      - egress
      - port registers
@@ -69,14 +73,13 @@ TLV walker
 
 A legal NSH header ends at byte 366 at most (offset 114 plus 63 words), inside the first six
 beats. In cycle ``c`` the walker can read bytes below ``64c``, and from cycle 6 every header
-byte. It runs in stages in cycles 4 to 9. A step whose length byte is not yet readable waits for
-the next stage. The first length byte lies below byte 126 and the second below byte 258, so the
-steps of cycles 4 and 5 never wait longer than one stage, and a walk still open after cycle ``c``
-(``c`` of 5 or more) has taken at least ``2c - 8`` TLVs. Two steps a stage in cycles 4 to 8 are
-therefore enough for eight TLVs, and cycle 9 only registers the result. ``TLV_MAX`` above 8 would
-need steps beyond the latency, so the RTL accepts 4 to 8. Each step selects the length byte of its
-word with an AND-OR multiplexer driven by sum-addressed lines, so no adder precedes the
-selection, and adds ``1 + ceil(v / 4)`` words.
+byte. The walker takes one TLV a stage, TLV ``i`` in cycle ``4 + i``. The first length byte lies
+below byte 126 and the second below byte 258, so every step finds its byte readable and none
+waits. Four stages in cycles 4 to 7 cover ``TLV_MAX`` = 4, and cycle 8 makes the final checks
+(TLV count, chain error, too many TLVs, header after the packet end) and registers the result at
+P8. ``TLV_MAX`` above 4 would need more stages, so the RTL accepts 1 to 4. Each step selects the
+length byte of its word with an AND-OR multiplexer driven by sum-addressed lines, so no adder
+precedes the selection, and adds ``1 + ceil(v / 4)`` words.
 
 Rewrite and shifter
 ~~~~~~~~~~~~~~~~~~~
@@ -88,23 +91,30 @@ output byte ``p``. In cycle ``11 + j`` those beats sit in taps ``D[11 - a]`` and
 stage one selects the pair with a 5:1 multiplexer and stage two shifts it by ``b`` bytes.
 Bytes before the edit point come from beat ``j`` in ``D[10]``. Inserted template bytes and every
 changed header field come from an overlay of the first three output beats, prepared at P10.
+Overlay bytes outside the overlay mask are unspecified, because the template read data is passed
+on as read, also to packets that read no template. Stage one registers the beat position from
+the start bit of ``D[9]`` one cycle ahead, in one copy for every eight output bytes.
 Output beat ``j`` is the last when the pair's upper beat ends with ``empty + b >= 64``, or its
 lower beat (inside the packet) ends with ``empty + b < 64``. ``out_empty`` is then
 ``(empty + b) mod 64``. Exceptions and replies use ``u = 0``.
 
 The UDP checksum over IPv6 needs the one's-complement sum of the removed bytes, a region of up to
-244 bytes anywhere in bytes 22 to 365. It is summed in cycle 11 from the taps with a mask built
-from ``E`` and ``s_k``, and joined with the rest of the update in cycle 12, when the field is
-merged into its output beat.
+244 bytes anywhere in bytes 22 to 365. Edit control builds a mask of its halfwords from ``E`` and
+``s_k`` at P9. In cycle 10 the checksum unit sums the masked halfwords of taps ``D[9]`` to
+``D[4]`` down to four carry-save terms. In cycle 11 it joins them with the rest of the update, a
+carry-save pair from edit control at P10, and registers the finished field at P11. Stage two of
+the rewrite merges the field into its output beat without further arithmetic.
 
 Ordering and collisions
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Packets start at most every second cycle, so each stage holds at most one packet in a cycle, and
 each table is read and written by one stage only. Commands and lookups therefore take turns in
-packet order, with no arbitration. Per-packet state at the rewrite is loaded with the first beat
-and held until the next packet's first beat, which comes at least one cycle after the last output
-beat.
+packet order, with no arbitration. The edit control registers at P10 are loaded only for a
+packet, and each packet is followed by an idle cycle at the input. The next packet's load
+therefore comes no earlier than the edge that ends the cycle of the previous packet's last
+stage-one beat, a grown beat included, and stage one reads these registers directly for every
+beat. The checksum field at P11 is held in the same way for stage two.
 
 Memories
 --------

@@ -1810,8 +1810,9 @@ def sized_tlv(rng, size, remainder):
 
 
 def walk_stages(offset, sizes, length):
-    """The walker stage, 4 to 8, that takes each TLV. Stages 4 and 5 read only the length
-    bytes inside the first 4 and 5 beats, so a walk waits for a TLV that starts later."""
+    """The stage, 4 to 8, that takes each TLV in a walker of two TLVs a stage whose stages 4
+    and 5 read only the length bytes inside the first 4 and 5 beats, so that a walk waits for a
+    TLV that starts later. The positions of those waits are kept as test points."""
     header_end = offset + 4 * length
     position = offset + 8
     stages = []
@@ -1913,6 +1914,61 @@ def split_sizes(rng, total, parts):
         sizes.append(4 * rng.randint(low // 4, high // 4))
         total -= sizes[-1]
     return sizes
+
+
+def value_lengths(size):
+    """The value lengths of a TLV of the given size."""
+    words = size // 4 - 1
+    return [0] if words == 0 else list(range(4 * words - 3, min(4 * words, 127) + 1))
+
+
+def shown_bits(value):
+    """The (bit, level) pairs of a length byte whose inverse changes the TLV's size: every bit
+    from 2 up, and bits 0 and 1 unless the other one already rounds the size up."""
+    shown = {(bit, value >> bit & 1) for bit in range(2, 7)}
+    return shown | {0: {(0, 0), (1, 0)}, 1: {(0, 1)}, 2: {(1, 1)}, 3: set()}[value & 3]
+
+
+def length_sweep(rng, full, tries=16):
+    """Walks of `full` TLVs, as (N, sizes, value lengths), that put the length byte of every
+    TLV at every byte it can reach, with every shown bit at both levels. Each walk ends exactly
+    at H, so a length byte read with one bit changed ends it elsewhere."""
+    options = {}
+    for index in range(full):
+        for offset in range(14, 115, 4):
+            for start in range(4 * index, min(132 * index, 244 - 4 * (full - index)) + 1, 4):
+                for size in range(4, min(132, 244 - start - 4 * (full - 1 - index)) + 1, 4):
+                    for value in value_lengths(size):
+                        for shown in shown_bits(value):
+                            key = (index, offset + 11 + start, shown)
+                            options.setdefault(key, []).append((offset, start, size, value))
+    wanted = set(options)
+    walks = []
+    while wanted:
+        best = None
+        for _ in range(tries):
+            key = rng.choice(sorted(wanted))
+            index = key[0]
+            offset, start, size, chosen = rng.choice(options[key])
+            rest = rng.randrange(4 * (full - 1 - index),
+                                 min(244 - start - size, 132 * (full - 1 - index)) + 1, 4)
+            sizes = (split_sizes(rng, start, index) + [size]
+                     + split_sizes(rng, rest, full - 1 - index))
+            values, met, position = [], set(), offset + 11
+            for number, each in enumerate(sizes):
+                value = chosen
+                if number != index:
+                    value = max(value_lengths(each), key=lambda candidate: (len(
+                        {(number, position, shown) for shown in shown_bits(candidate)} & wanted),
+                        rng.random()))
+                values.append(value)
+                met |= {(number, position, shown) for shown in shown_bits(value)} & wanted
+                position += each
+            if best is None or len(met) > len(best[3]):
+                best = (offset, sizes, values, met)
+        wanted -= best[3]
+        walks.append(best[:3])
+    return walks
 
 
 def case_walks():
@@ -2024,6 +2080,15 @@ def case_walks():
         case.send(encap_at(rng, offset), route.spi, sis[(k, w)], tlvs,
                   nsh={"length": length}, payload=rng.randrange(32), expect=expect,
                   note=f"{note}, {mode}, stages {''.join(map(str, stages))}, k={k} w={w}")
+
+    # every length byte position of every TLV, each shown bit at both levels
+    for number, (offset, sizes, values) in enumerate(length_sweep(rng, full)):
+        tlvs = [rng.randbytes(3) + bytes([rng.randrange(2) << 7 | value]) + rng.randbytes(size - 4)
+                for size, value in zip(sizes, values)]
+        k = number % (full + 1)
+        case.send(encap_at(rng, offset), route.spi, sis[(k, 0)], tlvs,
+                  nsh={"length": 2 + sum(sizes) // 4}, payload=rng.randrange(32),
+                  note=f"length sweep, values {values}, k={k} w=0")
     case.idle(LATENCY_TAIL)
     return case
 
