@@ -21,9 +21,7 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
 
 # the project's own checks on the placed design
-check: place
-	python3 scripts/check_floorplan.py --odb $(PLACED_ODB) --config flow/synth.mk
-	python3 scripts/count_slvt.py $(SYNTH_NETLIST) $(PLACED_ODB)
+check: flow-check cases-check reset-x-rtl
 
 test: bench early check
 

@@ -27,6 +27,14 @@ sdc = ["constraints/terryn_spp_func.sdc"]
 name = "shift"
 sdc = ["constraints/terryn_spp_shift.sdc"]
 
+# every other port and mode: the pins on the north edge, and the datapath ports in shift mode
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.590]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]

@@ -1,0 +1,390 @@
+Physical flow
+=============
+
+Terryn-SPP is built flat on ASAP7 from RTL to a placed database. Synthesis is the stock
+OpenROAD-flow-scripts (ORFS) step with a project configuration, and every later stage is a Tcl
+script of the project, run in a fresh ``openroad`` session of four threads that reads the previous
+stage's database. Every product is written under ``build/``.
+
+Stages
+------
+
+Each target is rebuilt when the content of its inputs changes, and not on their dates. A stage
+keeps a SHA-256 list of its inputs under ``build/flow/stamps`` and runs again only when that list
+changes. Deleting a stamp forces its stage and every stage after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Reads
+     - Writes
+     - Stops on
+   * - ``platform``
+     - ``$FLOW_HOME/platforms/asap7``
+     - ``build/platform/asap7``
+     - any file or line left that names SLVT
+   * - ``synth``
+     - RTL from ``design.json``, ``flow/synth.mk``, the func SDC
+     - ``build/synth/terryn_spp.v``, ``synth_stat.txt``
+     - a Yosys error
+   * - ``floorplan``
+     - synthesized netlist, func SDC
+     - ``build/flow/floorplan.odb``, ``reports/floorplan.json``
+     - an SDC query that matches nothing, ``check_setup`` findings, an illegal macro, an
+       unplaced pin
+   * - ``pdn``
+     - ``floorplan.odb``
+     - ``build/flow/pdn.odb``
+     - a supply pin off its net, ``check_power_grid`` on VDD or VSS
+   * - ``global_place``
+     - ``pdn.odb``, func SDC
+     - ``build/flow/global_place.odb``
+     - a flop left without its scan twin, ``check_setup`` findings, a supply pin off its net
+   * - ``place``
+     - ``global_place.odb``, func SDC
+     - ``build/flow/place.odb``, timing reports, ``reports/place.png``
+     - ``check_placement``, ``check_power_grid``, ``check_setup`` findings
+   * - ``flow-ci``
+     - as ``synth`` to ``global_place``
+     - as those stages
+     - as those stages (the CI path)
+   * - ``flow-check``
+     - ``place.odb``, synthesized netlist
+     -
+     - a miss of the floorplan targets, an SLVT cell
+   * - ``flow-faults``
+     - ``place.odb``
+     - ``build/faults/``
+     - a check that does not fail on its bad input
+
+Technology
+----------
+
+``scripts/setup_platform.py`` copies the kit's platform to ``build/platform/asap7`` without the
+SLVT flavour, and the flow and sign-off read only that copy (``PLATFORM_DIR`` for ORFS). The copy
+drops the SLVT Liberty, LEF, GDS and Yosys map files, the SLVT macros of the multi-bit flop LEFs,
+the SLVT implant layers of the technology LEF, the SLVT entry of the KLayout layer properties and
+the comments that name the flavour. RVT and LVT stay complete, as do the fakeram views, the
+KLayout technology, the RC rules and the grid and tap scripts. The copy is rebuilt when the hash
+of the kit, the script and its options differs from ``build/platform/asap7.stamp``. Before the copy
+is installed, every file name, every text line (compressed Liberty included) and every GDS
+structure name is searched for ``SLVT``, ``_SL_`` and ``_SL`` at the end of a word, and any
+finding stops the build. ``setup_platform.py --check DIR`` runs that search alone. The DRC deck
+keeps its lower-case variable for the implant layer 97/0, which is a layer and not a view of the
+flavour.
+
+Synthesis
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``CORNER``
+     - ``WC``
+     - The default corner of the platform is the fast one.
+   * - ``ASAP7_USE_VT``
+     - ``LVT RVT``
+     - The first flavour gives the flops, clock buffers, ties, taps and fill. LVT has the
+       shortest clock-to-output and tree insertion delay without SLVT, and the derated share of
+       the tree shrinks with it. RVT stays available to the mapper and the resizer.
+   * - ``DONT_USE_CELLS``
+     - the platform's list and ``DFFHQx4_ASAP7_75t_*``
+     - Yosys maps every flop to ``DFFHQx4``, which has no scan twin. The platform overwrites the
+       variable, so the list is given on make's command line.
+   * - ``SYNTH_ARGS``
+     - ``-noabc``
+     - The generic ABC pass is left out, and only the Liberty-aware mapping runs.
+   * - ``ADDER_MAP_FILE``
+     - empty
+     - The stock full-adder map (FAx1, HAxp5) is slow at this size.
+   * - ``SYNTH_HIERARCHICAL``
+     - 0
+     - The block is flat. Registers keep their RTL names through ``renames -wire``.
+   * - ``SYNTH_HDL_FRONTEND``
+     - ``slang``
+     - The RTL is SystemVerilog, and the ICG cells it instantiates are read from Liberty.
+
+Constraints
+-----------
+
+Times are in ps and loads in fF. Both SDC files start with ``set_units`` so that a session that
+reads the ns-based fakeram Liberty first is caught. The flow reads the standard cells first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Case analysis
+     - Ports
+   * - ``func`` (``constraints/terryn_spp_func.sdc``)
+     - ``core_clk``, 1176 ps on ``core_clk``
+     - none
+     - ``in_*``, ``scan_in``: 0 to 470 ps. ``out_*``, ``scan_out``: 0 to 590 ps.
+       ``test_mode``, ``scan_en``: 0 ps.
+   * - ``shift`` (``constraints/terryn_spp_shift.sdc``)
+     - ``scan_clk``, 10000 ps on ``core_clk``
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - ``scan_in``, ``scan_out``: 0 to 3000 ps. ``in_*``, ``out_*`` keep 470 and 590 ps.
+
+In both modes the uncertainty is 35 ps for setup and 8 ps for hold, every input (the clock too) is
+driven by ``BUFx2_ASAP7_75t_R``, every output carries 4 fF, cells and nets are derated by 5% early
+and late, and the fakeram cells by 10% (they have a typical view only). Port delays count from the
+mean clock arrival (``at_mean_arrival`` of the sign-off's ``sdc.tcl``). ``rst_n`` is asynchronous: it
+carries a ``set_max_delay 800 -ignore_clock_latency`` bound and a hold false path. ``test_mode``
+and ``scan_en`` are static in mission mode. The func mode times them from the mean clock edge with
+no outside delay, so that the flow also repairs the paths that test and shift use (``scan_en``
+reaches every scan flop) without charging them the datapath's external budget.
+
+The flow wraps the SDC queries (``get_ports``, ``get_pins``, ``get_cells``, ``get_nets``,
+``get_clocks``, ``get_lib_cells``) while it reads a file, and a query that finds nothing stops
+the stage.
+
+Floorplan
+---------
+
+The core is sized from the synthesized netlist::
+
+    core area = (cell area + macro area + tap area) / 0.48
+    core width = sqrt(core area / 1.5),  core height = 1.5 x core width
+
+The width is rounded to the site (0.054 um) and the height to the row (0.27 um). The tap area is
+estimated from the core's rows and the 25 um tap distance, and the estimate is slightly high, so the
+floorplan lands a little under 48%. The core lies 2.16 um inside the die on every side, a multiple
+of the row height and of the M4 pitch (0.048 um), so that macros flush with the core edge keep their
+pins on M4 tracks. The present netlist has 9,365 um2 of cells (by their LEF outlines) and
+12,392 um2 of macros, which gives a core of 174.85 x 262.17 um in a die of 179.17 x 266.49 um, at
+47.9% utilization.
+
+The datapath runs west to east across the north part of the core, and the memories sit south of it
+in lookup order. Macros are found by their master and placed FIRM, never turned. Their signal pins
+are on the left edge of the master, so R0 faces them west and MY east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Master
+     - Orientation
+     - Place
+   * - ``u_lookup.u_path_bankN.u_ram``, N = 0 to 3
+     - ``fakeram_256x64``
+     - MY
+     - a column flush with the west and south core edges, bank 0 at the south, 43.2 um apart
+   * - ``u_lookup.u_hop_bank0.u_ram``
+     - ``fakeram7_2048x39``
+     - MY
+     - flush with the south edge, west of the middle
+   * - ``u_lookup.u_hop_bank1.u_ram``
+     - ``fakeram7_2048x39``
+     - R0
+     - flush with the south edge, east of the middle, 30 um from hop bank 0
+   * - ``u_lookup.u_tmpl_bankN.u_ram``, N = 0 and 1
+     - ``fakeram_256x128``
+     - R0
+     - a column flush with the east and south core edges, 86.4 um apart
+
+Stacked macros start on multiples of 2.16 um, which keeps them on the row grid and their M4 pins on
+track. Every macro has a halo of 2.16 um in x and 1.08 um in y (``macro_halo_x``, ``macro_halo_y``),
+which keeps standard cells and their rails off the pin edge. The same widths cut the rows. The
+channels in front of the pin edges are 25 um wide or more after the halos, so no row beside a macro
+is shorter than 14 um, where it would get no tap. The fakeram inputs need about 50 ps of hold at
+every corner, about five buffers each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - Inputs
+     - Five BUFx2 per input
+     - Pin edge
+   * - ``fakeram_256x64``
+     - 74
+     - 27 um2
+     - 42 um
+   * - ``fakeram7_2048x39``
+     - 52
+     - 19 um2
+     - 166.6 um
+   * - ``fakeram_256x128``
+     - 138
+     - 50 um2
+     - 84 um
+
+At half density, the worst of these (the template bank) fills a strip 1.2 um deep in front of its
+pins, a small part of a 25 um channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Place
+   * - ``in_*``
+     - west
+     - M4
+     - from the foot of the pin band upwards: control bits, then ``in_data[0]`` to ``[511]``,
+       0.144 um apart
+   * - ``out_*``
+     - east
+     - M4
+     - control bits, ``out_data``, ``out_eg_port``, ``out_exception``, at the heights of the
+       ingress pins, so ``out_data[N]`` faces ``in_data[N]``. The band ends 1 um below the core top.
+   * - ``core_clk``
+     - north
+     - M5
+     - middle of the edge
+   * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``
+     - north
+     - M5
+     - west of ``core_clk``, 0.576 um apart
+   * - ``scan_out``
+     - north
+     - M5
+     - east of ``core_clk``, 0.576 um apart
+
+Signals route on M2 to M7 (clocks on M4 to M7), and M8 and M9 carry power only. The layers are set
+for the router and stored in the database. Taps and end caps are the platform's
+``TAPCELL_ASAP7_75t_L`` at a 25 um distance. Tie cells get one instance per load.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch
+     - Use
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - rails on the rows
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - straps, vertical; over the macros too, joined to their M4 supply pins
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - straps, horizontal
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - sparse straps, vertical
+   * - M8
+     - 1.6 um
+     - 50 um
+     - bump straps, horizontal
+   * - M9
+     - 1.6 um
+     - 50 um
+     - bump straps, vertical, the block's supply pins
+
+VDD and VSS alternate on M8 and M9 at 25 um, which places one bump of each rail every 50 um. The
+V6 arrays between M6 and M7 use a cut pitch of 0.34 by 0.08 um, because pdngen's default places
+the cuts 34 nm apart against the deck's 45 nm. The V8 arrays between M8 and M9 use 0.114 um, which
+the stream's wire checks need. M8 and M9 have no resistance in the platform, so the flow sets the
+extraction rules' 8.4 and 8.9 mohm/um before ``check_power_grid``.
+
+Placement
+---------
+
+Every ``DFFHQN`` flop is replaced by the ``SDFH`` of like drive and flavour under its own
+instance name. odb's ``swapMaster`` refuses a master with more pins (ODB-0045), so each flop is
+rebuilt and its connections copied. Scan enable goes to ``scan_en`` and scan input to a tie-low
+cell until the chains are stitched. The RTL's clock gates already take ``scan_en`` on their test
+enable. Ports then get a buffer each. ``buffer_ports`` leaves ``scan_en`` and ``test_mode`` out,
+so the stage adds their buffers with ``insert_buffer``. Global placement runs timing- and
+routability-driven at a target density of 0.62 with one site of padding. ``repair_design``
+follows, but it passes over nets of thousands of pins, and the ``scan_en`` net reaches about
+14,000 scan enables. Every net that is not a clock and has 1,000 pins or more
+(``large_net_pins``) is therefore repaired on its own with ``rsz::repair_net_cmd``, which split
+the ``scan_en`` net with 331 buffers. ``detailed_placement`` and ``optimize_mirroring`` close the
+stage.
+
+Timing is reported at SS (the LVT and RVT ``SS`` Liberty and the fakeram views) with the func SDC,
+ideal clocks and placement parasitics. The clock wires are estimated on M5, since the platform's
+clock RC mixes layers. Reports are in ``build/flow/reports``: ``place.wns.rpt``,
+``place.tns.rpt``, ``place.worst_paths.rpt`` (the worst paths in full),
+``place.worst_endpoints.rpt``, ``place.electrical.rpt``, ``place.area.rpt``, ``place.cells.rpt``
+and ``place.png``.
+
+Checks
+------
+
+``scripts/check_floorplan.py --odb build/flow/place.odb`` holds the database, the floorplan
+stage's figures and ``flow/settings.tcl`` to these targets, and exits with 1 on any miss or on a
+missing file, section or figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - floorplan utilization
+     - 48% within 1 point (cells, taps and macros over the core)
+   * - aspect ratio
+     - 1.5 within 0.01, height over width
+   * - macros
+     - 4, 2 and 2 of the three masters, FIXED, R0 or MY, pins facing the core, inside the core,
+       no overlap, a halo on every side
+   * - rows
+     - none shorter than 14 um, taps present
+   * - pins
+     - sides as in the pin table, ``core_clk`` within 1 um of the middle, ``in_data[N]`` and
+       ``out_data[N]`` at one height, no pin above M7
+   * - routing layers
+     - M2 to M7 in the settings and the database, no signal wire above M7
+   * - scan chains
+     - 16 chains from ``scan_in`` to ``scan_out`` through every scan flop once
+
+While no ``scan_in`` reaches a scan input, the chain item prints a note and is skipped. A DEF
+(``--def``) holds no routing-layer setting, so for a DEF only the settings and the pins are held
+to the layers, which the check also prints.
+
+``scripts/count_slvt.py`` counts ``*_ASAP7_75t_SL`` instances in each netlist, DEF or database
+given, and exits with 1 on any, or on a file that it cannot read.
+
+``tests/faults/run_faults.py`` shows each check failing on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Input
+     - Expected
+   * - SLVT cell in a netlist
+     - ``tests/faults/slvt_cell.v``
+     - ``count_slvt.py`` exits 1
+   * - netlist that cannot be read
+     - a missing file
+     - ``count_slvt.py`` exits 1
+   * - SLVT cell in a platform copy
+     - a one-file platform written by the script
+     - ``setup_platform.py --check`` exits 1
+   * - hop bank turned R90, ingress pin moved north, floorplan figures missing
+     - the placed DEF, edited
+     - ``check_floorplan.py`` exits 1 (the unedited DEF passes)
+   * - constraint that matches nothing
+     - ``tests/faults/unmatched_port.sdc``
+     - the floorplan stage stops
+   * - unconstrained endpoint
+     - ``tests/faults/unconstrained_output.sdc``
+     - the floorplan stage stops
+   * - macro turned R90
+     - ``tests/faults/rotated_macro``
+     - the floorplan stage stops
+   * - macro off its ground net
+     - ``tests/faults/floating_supply``
+     - the power-grid stage stops
+
+The flow cases run the stages in ``build/faults/NAME`` with ``FUNC_SDC`` or ``FLOW_HOOKS`` set. A
+hook folder holds ``post_macros.tcl`` (floorplan, after the macros are placed) or
+``post_pdn.tcl`` (after the grid is built).

@@ -1,0 +1,54 @@
+source $::env(PROJECT_DIR)/flow/common.tcl
+
+clear_reports pdn
+read_database floorplan
+
+# supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# M8 and M9 stand for the bump straps, one VDD and one VSS bump every
+# pdn_bump_pitch in each direction; M9 carries the block's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch $pdn_m7_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$pdn_bump_pitch / 2 - 1.6}] \
+  -pitch $pdn_bump_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$pdn_bump_pitch / 2 - 1.6}] \
+  -pitch $pdn_bump_pitch -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# pdngen's own V6 array stands 34 nm apart, below the deck's 45 nm spacing
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+# the default V8 array breaks the stream's wire checks
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# macro grid: M5 straps across each macro's M4 supply pins
+define_pdn_grid -name macros -macro -cells $macro_names -orient {R0 MY} \
+  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y] -voltage_domains CORE
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+run_hook post_pdn
+set_parasitics
+check_supply_pins
+
+# every strap and macro on the grid; standard cells are not placed yet and
+# are checked after placement
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -floorplanning -error_file $report_dir/pdn.$net.rpt} message]} {
+    fail "supply $net: $message"
+  }
+}
+
+write_stage pdn
