@@ -2,9 +2,9 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 SIGNOFF_CONFIG := signoff/terryn_spp.toml
-THREADS ?= 4
+GLOBAL_PLACED_ODB = $(FLOW_DIR)/global_place.odb
 
-.PHONY: all test bench early check signoff clean
+.PHONY: all test bench early early-ci check check-ci signoff clean
 
 all: place
 
@@ -14,16 +14,24 @@ include tests/reset_x/reset_x.mk
 
 # sign-off checks that need only the sources
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-# constraints and taps of the placed design
+# constraints and taps of a placed design
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
 
-# the project's own checks on the placed design
+early-ci: global_place
+	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_PLACED_ODB)
+
+# the project's own checks
 check: flow-check cases-check reset-x-rtl
 
-test: bench early check
+check-ci: global_place cases-check reset-x-rtl
+	$(PYTHON) scripts/check_floorplan.py --odb $(GLOBAL_PLACED_ODB)
+	$(PYTHON) scripts/count_slvt.py $(SYNTH_NETLIST) $(GLOBAL_PLACED_ODB)
+
+# what CI runs on every landing
+test: bench flow-ci early-ci check-ci
 
 clean:
 	rm -rf build/*
