@@ -92,3 +92,19 @@ it. Bench runs are named by their ``+test`` plusarg.
      - moderate
      - A packet that ends before ``N + 8`` is an exception to port 255 whatever the lookup found.
      - ``exceptions``: truncated packet whose unused bytes hold an installed SPI
+   * - P1
+     - The plan let the walker take up to three TLVs a stage. At placement two TLV steps in one
+       cycle missed setup by 443 ps (run r01).
+     - serious
+     - ``TLV_MAX`` 4, one TLV a stage in cycles 4 to 7, result at P8. The strip length and the
+       removed-region mask move to cycle 9 and the checksum sum to cycles 10 and 11.
+     - runs r01 and r03 (placed WNS +54.3 ps); ``walks``
+   * - P2
+     - The plan expected about 50,000 cells, with the size set mostly by ``TLV_MAX``. Synthesis
+       gave 76,464 cells at ``TLV_MAX`` 8 and 70,648 at 4: the 12-tap delay line (5,700 flops,
+       each with an inverter behind its inverted output), the shifter and the removed-byte
+       checksum dominate.
+     - moderate
+     - ``TLV_MAX`` 4, the accepted value nearest the plan. The remaining gap stays open; the
+       function is not cut to close it.
+     - runs r01 to r03 (68,019 cells in r03)

@@ -161,3 +161,30 @@ and every egress output but ``out_data``) have a synchronous reset. Data registe
 
 Scan is full scan in 16 chains of balanced length. The ASAP7 scan flop has only an inverted output,
 so the chains invert. No chain ends on the synchronizer's first stage.
+
+Floorplan
+---------
+
+The core is a rectangle 1.5 times as high as it is wide, sized for 48% utilization (cells, taps
+and macros over the core). The synthesized design at ``TLV_MAX`` 4 has 9,365 um2 of cells and
+12,392 um2 of macros, which gives a core of 174.85 x 262.17 um. The hop macros are 166.6 um tall
+and stay upright (R0 or MY) because their pins are horizontal M4 stubs, so they fit only in a core
+this high.
+
+Data flows west to east. The datapath (ingress registers, delay line, rewrite and egress
+registers) forms a band across the north part, with the ingress pins on the upper west edge and
+the egress pins on the upper east edge, bit for bit at the same height. The macros sit south of
+the band in lookup order: the four path banks in a column against the west edge beside the
+parser, the two hop banks against the south edge in the middle, facing each other across a 30 um
+logic channel (the west one MY), and the two template banks against the east edge beside the
+rewrite. Pins of every macro face the logic. The reset, clock and test pins are on the north
+edge, with ``core_clk`` in the middle. *Physical flow* gives the exact placement, halos and pin
+pitches in its section Floorplan, and the grid in its section Power grid.
+
+Power
+-----
+
+Rails run on M1 and M2, straps on M5 and M6, sparse straps on M7, and M8 and M9 carry power from
+the bumps, one rail's bumps on a 50 um grid and the other's offset by 25 um. The macros join
+through M5 straps over their M4 pins. The static drop limit is 3% per rail, with 1.5 mW for each
+256-word macro and 2.5 mW for each 2048x39 macro.

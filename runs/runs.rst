@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is one run of the flow on the full design, all eight macros included. Timing is at the
+slow corner (SS, 0.63 V, 100 C) with the func constraints, 5% derates and 35 ps setup
+uncertainty, on estimated wires and an ideal clock unless the stage says otherwise. Area is the
+placed design with macros, taps and repair buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - 7f319ee, ``TLV_MAX`` 8
+     - placement
+     - -443.6
+     - -190.1
+     - +18.6
+     - not routed
+     - not routed
+     - 24,943
+     - :doc:`r01_r02_trial_placement`
+   * - r02
+     - 48c0f45, ``TLV_MAX`` 4
+     - placement
+     - -186.0
+     - -349.8
+     - +18.8
+     - not routed
+     - not routed
+     - 24,531
+     - :doc:`r01_r02_trial_placement`
+   * - r03
+     - b8bb722, ``TLV_MAX`` 4
+     - placement
+     - +54.3
+     - 0
+     - +18.9
+     - not routed
+     - not routed
+     - 23,864
+     - :doc:`r03_retimed_placement`
