@@ -388,3 +388,33 @@ given, and exits with 1 on any, or on a file that it cannot read.
 The flow cases run the stages in ``build/faults/NAME`` with ``FUNC_SDC`` or ``FLOW_HOOKS`` set. A
 hook folder holds ``post_macros.tcl`` (floorplan, after the macros are placed) or
 ``post_pdn.tcl`` (after the grid is built).
+
+Back end
+--------
+
+The back-end stages run on 8 threads and read both the slow and the fast corner
+(``flow/backend.tcl``). The shift mode is checked in a session of its own after each stage
+(``flow/shift.tcl``), and after the clock tree it repairs the chains' hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Work
+   * - ``scan``
+     - 16 chains stitched by location, the scan inputs' tie cells removed, ``scan_in`` through a
+       buffer to each chain's first flop and its last flop to ``scan_out``
+   * - ``cts``
+     - SRAM clock pins taken off before the tree and hung on the tree net whose fast-corner arrival
+       lies closest to 40 ps ahead of the flops' mean; the func constraints read again with
+       ``clock_tree_built`` set, setup and hold repair at both corners, slew repair
+   * - ``route``
+     - global routing on M2 to M7, antenna repair, detailed routing
+   * - ``finish``
+     - fill, final checks, ``final.odb``, ``final.def``, ``final.v`` and ``final.gds``
+
+OpenSTA passes no clock edge through a clock gate whose SE pin is held at 1, so the shift check
+leaves ``scan_en`` free with no input delay, and every gated flop stays timed. The committed shift
+constraints are not changed for this. ``scripts/clock_report.tcl`` reports insertion delay and
+spread for the free-running, gated and SRAM branches apart, and ``make scan-shift`` simulates a
+pattern through every chain of the scan stage's netlist in Icarus.

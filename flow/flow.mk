@@ -115,3 +115,5 @@ flow-check: place
 
 flow-faults: place
 	$(PYTHON) tests/faults/run_faults.py --odb $(PLACED_ODB) --flow
+
+include flow/backend.mk

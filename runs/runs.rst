@@ -49,3 +49,13 @@ placed design with macros, taps and repair buffers.
      - not routed
      - 23,864
      - :doc:`r03_retimed_placement`
+   * - r04
+     - b8bb722, ``TLV_MAX`` 4
+     - detailed route, stopped in its second iteration
+     - -5.24 (global route)
+     - -0.005
+     - -11.47 at FF (global route)
+     - 0
+     - 30,861 after the first iteration
+     - 24,880
+     - :doc:`r04_backend_trial`

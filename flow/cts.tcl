@@ -1,0 +1,152 @@
+source $::env(PROJECT_DIR)/flow/backend.tcl
+source $::env(PROJECT_DIR)/scripts/clock_report.tcl
+
+clear_reports cts
+read_stage scan
+set block [ord::get_db_block]
+read_constraints $::env(FUNC_SDC)
+set_parasitics
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+
+# SRAM clock pins leave the net for the tree, so that the builder puts no
+# macro tree beside the register tree
+set sram_clocks {}
+foreach pin [sta::all_registers -clock_pins] {
+  set iterm [$block findITerm [sta::get_full_name $pin]]
+  if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] getType] ne "BLOCK" || [$iterm getNet] eq "NULL"} continue
+  lappend sram_clocks [list $iterm [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+if {![llength $sram_clocks]} {
+  fail "no SRAM clock pin found"
+}
+puts "cts: [llength $sram_clocks] SRAM clock pins set aside"
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers -sink_clustering_enable \
+  -repair_clock_nets
+
+# each SRAM joins the tree net, among those driven within reach of its clock
+# pin, whose arrival at the fast corner is closest to a lead on the
+# registers' mean. Clocked early, the SRAM inputs need fewer hold buffers for
+# their 50 ps of hold, and the SRAM outputs gain the same time for setup.
+set sram_lead 40
+set sram_reach [dbu 80]
+
+proc tree_nets {net} {
+  set nets {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    lappend nets $current
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![regexp {^(BUF|INV)} [$master getName]]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc fast_arrival {pin} {
+  set arrivals [clock_arrivals $pin]
+  foreach key [dict keys $arrivals] {
+    if {[lrange $key 1 2] eq {fast max}} {
+      return [dict get $arrivals $key]
+    }
+  }
+  return ""
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set register_times {}
+foreach pin [sta::all_registers -clock_pins] {
+  set time [fast_arrival $pin]
+  if {$time ne ""} {
+    lappend register_times $time
+  }
+}
+if {![llength $register_times]} {
+  fail "no register clock arrival after the tree"
+}
+set target [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times] - $sram_lead}]
+puts "cts: SRAM clock target [format %.1f $target] ps at the fast corner"
+
+foreach entry $sram_clocks {
+  lassign $entry iterm net_name
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_error 1e9
+  foreach net [tree_nets [$block findNet $net_name]] {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} continue
+    set box [[$driver getInst] getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$distance > $sram_reach} continue
+    set time [fast_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+    if {$time eq ""} continue
+    set error [expr {abs($time - $target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+      set best_time $time
+    }
+  }
+  if {$best eq ""} {
+    fail "no tree net within reach of [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [format %.1f $best_time] ps at its driver"
+}
+
+set_placement_padding -global -left $detail_padding -right $detail_padding
+detailed_placement
+estimate_parasitics -placement
+
+# port budgets move to the mean arrival once the tree is built
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_timing_summary cts.before_repair
+
+# timing repair at both corners
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 10
+
+# the hold buffers load the clock gates' enable nets past their slew limit
+repair_design
+detailed_placement
+optimize_mirroring
+if {[catch {check_placement -verbose} message]} {
+  fail "check_placement: $message"
+}
+estimate_parasitics -placement
+
+global_connect
+check_supply_pins
+
+check_constraints cts
+report_timing_summary cts
+clock_report $report_dir/cts.clock.rpt
+report_clock_skew -setup > $report_dir/cts.skew.rpt
+report_clock_skew -hold >> $report_dir/cts.skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts.electrical.rpt
+tee -file $report_dir/cts.area.rpt -quiet {report_design_area}
+tee -file $report_dir/cts.cells.rpt -quiet {report_cell_usage}
+
+write_stage cts

@@ -1,0 +1,56 @@
+source $::env(PROJECT_DIR)/flow/backend.tcl
+source $::env(PROJECT_DIR)/scripts/clock_report.tcl
+
+clear_reports finish
+read_stage route
+set block [ord::get_db_block]
+
+# fill
+filler_placement [list FILLERxp5_ASAP7_75t_$primary_vt FILLER_ASAP7_75t_$primary_vt \
+  DECAPx1_ASAP7_75t_$primary_vt DECAPx2_ASAP7_75t_$primary_vt DECAPx4_ASAP7_75t_$primary_vt \
+  DECAPx6_ASAP7_75t_$primary_vt DECAPx10_ASAP7_75t_$primary_vt]
+global_connect
+check_supply_pins
+if {[catch {check_placement -verbose} message]} {
+  fail "check_placement: $message"
+}
+
+# final checks
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+tee -file $report_dir/finish.antenna.rpt {check_antennas -verbose}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -error_file $report_dir/finish.$net.rpt} message]} {
+    fail "supply $net: $message"
+  }
+}
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  fail "[llength $unrouted] nets without wires, first [lrange $unrouted 0 4]"
+}
+
+# final views, written ahead of extraction, which drops the router's patches
+write_db $flow_dir/final.odb
+write_def $flow_dir/final.def
+write_verilog -remove_cells [physical_masters] $flow_dir/final.v
+write_db $flow_dir/finish.odb.new
+
+# timing on extracted wires
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+check_constraints finish
+report_timing_summary finish
+clock_report $report_dir/finish.clock.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/finish.electrical.rpt
+tee -file $report_dir/finish.area.rpt -quiet {report_design_area}
+tee -file $report_dir/finish.cells.rpt -quiet {report_cell_usage}
+
+file rename -force $flow_dir/finish.odb.new $flow_dir/finish.odb

@@ -1,0 +1,42 @@
+source $::env(PROJECT_DIR)/flow/backend.tcl
+
+clear_reports route
+read_stage cts
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_parasitics
+set_dont_use $dont_use_cells
+
+# global route, M8 and M9 carry only the grid
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
+if {[catch {tee -file $report_dir/route.global.rpt {global_route -congestion_iterations 30 \
+    -congestion_report_file $report_dir/route.congestion.rpt -verbose}} message]} {
+  fail "global route: $message, see $report_dir/route.congestion.rpt"
+}
+estimate_parasitics -global_routing
+report_timing_summary route.global
+
+# antenna repair
+# the kit has no antenna diode and its technology LEF no antenna ratio, so
+# the repair is expected to find nothing; any finding stops the stage
+tee -file $report_dir/route.antenna_global.rpt {repair_antennas -iterations 5}
+check_placement
+
+# detailed route
+detailed_route -output_drc $report_dir/route.drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+set out [open $report_dir/route.drc_count.rpt w]
+puts $out "drc_violations $violations"
+close $out
+puts "route: $violations DRC violations"
+
+# the database is written ahead of extraction, which drops the router's patches
+write_db $flow_dir/route.odb.new
+
+# timing on extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_timing_summary route
+
+file rename -force $flow_dir/route.odb.new $flow_dir/route.odb

@@ -1,0 +1,64 @@
+source $::env(PROJECT_DIR)/flow/backend.tcl
+
+# the shift mode of a stage's database, in a session of its own because
+# OpenSTA keeps one set of constraints a session here
+set stage $::env(SHIFT_STAGE)
+clear_reports $stage.shift
+read_stage $stage
+set block [ord::get_db_block]
+if {$stage ne "scan"} {
+  set ::clock_tree_built 1
+}
+read_constraints $::env(SHIFT_SDC)
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
+# which would leave every gated register untimed here. The flow's view of
+# shift leaves scan_en free, so that it times both inputs of the scan flops.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival scan_clk] 0 [get_ports scan_en]
+set_parasitics
+set_dont_use $dont_use_cells
+if {[design_is_routed]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+check_constraints $stage.shift
+report_timing_summary $stage.shift
+
+# the chains
+set scan_inputs [get_pins -hierarchical */SI]
+report_checks -path_delay max -scenes slow -to $scan_inputs -group_path_count 5 -format end \
+  > $report_dir/$stage.shift.chains.rpt
+report_checks -path_delay min -scenes fast -to $scan_inputs -group_path_count 5 -format end \
+  >> $report_dir/$stage.shift.chains.rpt
+report_checks -path_delay max -scenes slow -from [get_ports scan_in*] -group_path_count 5 -format end \
+  >> $report_dir/$stage.shift.chains.rpt
+report_checks -path_delay min -scenes fast -to [get_ports scan_out*] -group_path_count 5 -format end \
+  >> $report_dir/$stage.shift.chains.rpt
+set in [open $report_dir/$stage.shift.chains.rpt]
+set chains [read $in]
+close $in
+if {[string first "No paths found" $chains] >= 0} {
+  fail "a scan path is untimed in the shift mode, see $report_dir/$stage.shift.chains.rpt"
+}
+
+# netlist for the shift simulation
+if {$stage eq "scan"} {
+  write_verilog -remove_cells [physical_masters] $flow_dir/scan.v
+}
+
+# hold of the shift paths, which the functional mode leaves untimed
+if {[info exists ::env(SHIFT_REPAIR)] && $::env(SHIFT_REPAIR) eq "1"} {
+  repair_timing -hold -hold_margin 10
+  set_placement_padding -global -left $detail_padding -right $detail_padding
+  detailed_placement
+  if {[catch {check_placement -verbose} message]} {
+    fail "check_placement: $message"
+  }
+  estimate_parasitics -placement
+  global_connect
+  check_supply_pins
+  report_timing_summary $stage.shift.repaired
+  write_stage $stage
+}

@@ -10,8 +10,9 @@ flat block on ASAP7 with RVT and LVT cells only (no SLVT), at 850 MHz, with eigh
 
 <img src="runs/r03_place.png" width="240" alt="placed design, run r03">
 
-The design is **not signed off**. The RTL, bench and placed design are complete at full size; the
-clock tree, routing and the whole sign-off run are the next work (listed in `signoff/pending`).
+The design is **not signed off**. The RTL, bench and placed design are complete at full size, and
+the scan chains and the clock tree are built (run r04). Detailed routing, the GDS and the whole
+sign-off run are the next work (listed in `signoff/pending`).
 
 ## Targets and results
 
@@ -22,15 +23,16 @@ estimated wires and an ideal clock.
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | core_clk | 1.176 ns (850 MHz) at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | placed WNS +54.3 ps, TNS 0 | r03 placement |
-| hold | 8 ps uncertainty, also at FF | +18.9 ps at SS on ideal clocks; FF not yet timed | r03 placement |
-| scan_clk | 100 MHz, shift mode | constrained; chains not stitched yet | open |
+| after the clock tree | setup at SS, hold at FF | +4.97 ps setup, +7.94 ps hold; -5.24 ps and -11.47 ps after global routing | r04 |
+| hold | 8 ps uncertainty, also at FF | +7.94 ps at FF after the tree | r04 |
+| scan_clk | 100 MHz, shift mode | 16 chains of 894 or 895 flops; shift hold +9.74 ps at FF; shift simulation passes | r04 |
 | Port budgets | 470 ps in, 590 ps out, from the mean clock arrival | constraints pass `signoff --early` | r03 |
 | Latency | at most 15 cycles | 14 cycles | bench, all runs |
 | Throughput | a packet every second cycle | 500 packets per 1,000 cycles | bench, workload |
 | Size | about 50,000 cells | 68,019 synthesized cells at `TLV_MAX` 4 (76,464 at 8) | r03, r01 |
 | Outline | 1.5:1, 48% starting utilization | 174.85 x 262.17 um core, 1.499, 47.88% | r03 floorplan |
 | Edges | ingress west, egress east, reset and test north | pass | `scripts/check_floorplan.py`, r03 |
-| Layers | signals M1 to M7, M8 and M9 power | grid to M9 built; not routed yet | r03 |
+| Layers | signals M1 to M7, M8 and M9 power | grid to M9 built; global routing on M2 to M7 without overflow; detailed routing not finished | r04 |
 | SLVT | none in any netlist or database | 0 in the netlist and the placed database | `scripts/count_slvt.py`, r03 |
 | Static IR drop | at most 3% per rail | not measured yet | open |
 | Idle power | at most 15% of the workload's | not measured yet | open |
@@ -56,7 +58,9 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs:
 - `make check-ci`: the floorplan and scan check, the SLVT count, the check that the committed
   cases equal the model's output, and the four-state reset simulation.
 
-`make place` builds the placed database, `make flow-check` and `make flow-faults` run the
+`make place` builds the placed database; `make scan`, `make cts`, `make route` and `make finish`
+continue to the final database and GDS, and `make scan-shift` shifts a pattern through every
+chain. `make flow-check` and `make flow-faults` run the
 project's own checks on it and show them failing on bad inputs. `make cases` regenerates the test
 cases from the reference model. Each stage reruns only when the content of its inputs changes.
 
@@ -77,8 +81,12 @@ cases from the reference model. Each stage reruns only when the content of its i
 
 ## Open items
 
-- Clock tree, scan stitching, routing, GDS and the whole sign-off run (`signoff/pending`).
-- The scan shift simulation, idle power and static IR drop are not measured yet.
+- Detailed routing (30,861 violations after its first iteration, stopped in the second), repair after
+  global routing, the GDS and the whole sign-off run (`signoff/pending`).
+- The clock tree spreads 131 to 136 ps at SS between the gated and free-running branches, above
+  the 30 ps that sign-off allows at the port registers.
+- Idle power and static IR drop are not measured yet. The sign-off configuration does not yet
+  name the bump feed points as IR sources.
 - Synthesized size is 68,019 cells against the planned 50,000. The plan expected the TLV walker to
   dominate the size; the delay line, the shifter and the removed-byte checksum do
   (see the design review).
