@@ -16,7 +16,8 @@ sign-off run are the next work (listed in `signoff/pending`).
 
 ## Targets and results
 
-Figures come from commit b8bb722 (RTL and cases) and cad5193 (flow), run r03 (`runs/runs.rst`)
+Figures come from commit b8bb722 (RTL and cases), cad5193 (flow to placement, run r03) and
+3349ce1 (back-end stages, run r04; `runs/runs.rst`)
 and `signoff run --only lock,design,bench,coverage,mutants` on that RTL. Timing at placement uses
 estimated wires and an ideal clock.
 
