@@ -27,27 +27,15 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_$primary_vt]
-set tap_area [expr {[microns [$tap_master getWidth]] * $row_height}]
-
-# taps depend on the core's size, so the size is iterated a few times. The
-# estimate counts two end caps and one tap per tap distance in every row.
-set tap_total 0.0
-for {set pass 0} {$pass < 4} {incr pass} {
-  set core_area [expr {($cell_area + $macro_area + $tap_total) / $core_utilization}]
-  set core_width [expr {sqrt($core_area / $core_aspect_ratio)}]
-  set core_height [expr {$core_width * $core_aspect_ratio}]
-  set rows [expr {int($core_height / $row_height)}]
-  set taps_per_row [expr {ceil($core_width / $tap_distance) + 2}]
-  set tap_total [expr {$rows * $taps_per_row * $tap_area}]
+if {abs(round($core_width / $site_width) * $site_width - $core_width) > 1e-6 ||
+    abs(round($core_height / $row_height) * $row_height - $core_height) > 1e-6} {
+  fail "core $core_width x $core_height um is not on the site grid"
 }
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_x0 $core_margin
 set core_y0 $core_margin
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
-puts [format "cells %.1f um2, macros %.1f um2, taps about %.1f um2" $cell_area $macro_area $tap_total]
+puts [format "cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 puts [format "core %.3f x %.3f um" $core_width $core_height]
 
 initialize_floorplan \

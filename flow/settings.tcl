@@ -1,4 +1,8 @@
 # floorplan
+# The outline is fixed at the RTL freeze, where 48% utilization in a 1.5:1
+# core gave these figures. Later cells raise the utilization inside it.
+set core_width 175.284
+set core_height 262.98
 set core_utilization 0.48
 set core_aspect_ratio 1.5
 set core_margin 2.16
