@@ -7,18 +7,18 @@ KLAYOUT ?= klayout
 SHIFT_SDC ?= constraints/terryn_spp_shift.sdc
 MACRO_NAMES := fakeram_256x64 fakeram_256x128 fakeram7_2048x39
 
-.PHONY: scan cts route finish scan-shift scan-shift-cut
+.PHONY: scan cts route eco finish scan-shift scan-shift-cut
 
 BACKEND_INPUTS = $(COMMON_INPUTS) flow/backend.tcl flow/shift.tcl $(FUNC_SDC) $(SHIFT_SDC)
 scan_INPUTS = $(BACKEND_INPUTS) $(FLOW_DIR)/place.odb
-cts_INPUTS = $(BACKEND_INPUTS) scripts/clock_report.tcl flow/clock_balance.tcl $(FLOW_DIR)/scan.odb
+cts_INPUTS = $(BACKEND_INPUTS) scripts/clock_report.tcl flow/clock_balance.tcl flow/scan_order.tcl $(FLOW_DIR)/scan.odb
 route_INPUTS = $(BACKEND_INPUTS) $(FLOW_DIR)/cts.odb
-finish_INPUTS = $(BACKEND_INPUTS) $(FLOW_DIR)/route.odb
+finish_INPUTS = $(BACKEND_INPUTS) $(FLOW_DIR)/eco.odb
 
 scan_BEFORE = $(FLOW_DIR)/place.odb
 cts_BEFORE = $(FLOW_DIR)/scan.odb
 route_BEFORE = $(FLOW_DIR)/cts.odb
-finish_BEFORE = $(FLOW_DIR)/route.odb
+finish_BEFORE = $(FLOW_DIR)/eco.odb
 
 # as stage_rules, at the back end's own thread count so that runs repeat
 define run_backend_stage
@@ -50,6 +50,19 @@ $(FLOW_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sha
 	$$(if $$($(1)_SHIFT),$$(call run_shift,$(1),$$($(1)_SHIFT)))
 endef
 $(foreach stage,scan cts route finish,$(eval $(call backend_rules,$(stage))))
+
+# ECO rounds on the extracted wires of the routed database
+eco_INPUTS = $(BACKEND_INPUTS) flow/eco.sh $(FLOW_DIR)/route.odb
+
+eco: $(FLOW_DIR)/eco.odb
+
+$(STAMP_DIR)/eco.sha: $(FLOW_DIR)/route.odb FORCE
+	$(call content_stamp,flow/eco.tcl $(eco_INPUTS))
+
+$(FLOW_DIR)/eco.odb: $(STAMP_DIR)/eco.sha
+	@mkdir -p $(FLOW_DIR)/logs $(REPORT_DIR)
+	set -o pipefail; $(STAGE_ENV) FLOW_THREADS=$(ROUTE_THREADS) flow/eco.sh $(OPENROAD) -no_init -no_splash -exit \
+	  -threads $(ROUTE_THREADS) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco.log
 
 # the GDS: cells' layouts merged under the routed DEF; the fakeram views
 # are abstracts without a layout

@@ -1,6 +1,7 @@
 source $::env(PROJECT_DIR)/flow/backend.tcl
 source $::env(PROJECT_DIR)/scripts/clock_report.tcl
 source $::env(PROJECT_DIR)/flow/clock_balance.tcl
+source $::env(PROJECT_DIR)/flow/scan_order.tcl
 
 clear_reports cts
 read_stage scan
@@ -179,12 +180,29 @@ set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# scan chains follow the clock arrivals
+set scan_order_tolerance 10
+set scan_order_window 256
+sta::worst_slack -max -scene slow
+sta::worst_slack -min -scene fast
+reorder_scan_chains $scan_order_tolerance $scan_order_window $report_dir/cts.scan_order.rpt
+estimate_parasitics -placement
 report_timing_summary cts.before_repair
 
 # timing repair at both corners
+# The checksum paths lost 11 ps from global routes to extracted wires in run
+# r06, so setup is repaired with that much in hand. Input ports take a 0 ps
+# minimum delay against a register near the mean, and the early and late
+# derates alone cost them 24 ps at the fast corner, so their hold is repaired
+# against a minimum delay below zero, put back once the repair is done.
+set cts_setup_margin 10
 set cts_hold_margin 5
-repair_timing -setup -setup_margin 0
+set port_hold_margin 15
+set_input_delay {*}$::outside -min -$port_hold_margin [get_ports {in_* scan_in[*]}]
+repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
+set_input_delay {*}$::outside -min 0 [get_ports {in_* scan_in[*]}]
 
 # the hold buffers load the clock gates' enable nets past their slew limit
 repair_design -slew_margin 15 -cap_margin 15

@@ -2,7 +2,7 @@ source $::env(PROJECT_DIR)/flow/backend.tcl
 source $::env(PROJECT_DIR)/scripts/clock_report.tcl
 
 clear_reports finish
-read_stage route
+read_stage eco
 set block [ord::get_db_block]
 
 # fill of both flavours, since the placer fills each gap with the implant of

@@ -26,13 +26,19 @@ report_timing_summary route.global.before_repair
 # timing repair on global-route parasitics
 # In run r05, hold on the extracted wires came out 11 ps below this stage's
 # figure and signal slew 11% above, so both repairs keep that much in hand.
+# In run r06 the checksum paths lost another 11 ps of setup on extraction,
+# and input ports keep the extra hold margin of the clock tree stage.
+set route_setup_margin 10
 set route_hold_margin 12
 set route_slew_margin 15
+set port_hold_margin 15
 set_placement_padding -global -left $detail_padding -right $detail_padding
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
-repair_timing -setup -setup_margin 0
+set_input_delay {*}$::outside -min -$port_hold_margin [get_ports {in_* scan_in[*]}]
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
+set_input_delay {*}$::outside -min 0 [get_ports {in_* scan_in[*]}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route.congestion_repair.rpt
 if {[catch {check_placement -verbose} message]} {

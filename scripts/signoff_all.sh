@@ -42,7 +42,7 @@ own_check scan_shift scripts/scan_shift.sh build/flow/final.v build/flow/reports
 own_check reset_x scripts/reset_x.sh netlist build/flow/final.v
 own_check slvt_count python3 scripts/count_slvt.py build/synth/terryn_spp.v build/flow/scan.v build/flow/final.v \
   build/flow/floorplan.odb build/flow/pdn.odb build/flow/global_place.odb build/flow/place.odb build/flow/scan.odb \
-  build/flow/cts.odb build/flow/route.odb build/flow/final.odb
+  build/flow/cts.odb build/flow/route.odb build/flow/eco.odb build/flow/final.odb
 own_check floorplan python3 scripts/check_floorplan.py --odb build/flow/final.odb
 own_check idle_power scripts/idle_power.sh build/flow/final.v build/flow/final.odb
 

@@ -1,0 +1,147 @@
+source $::env(PROJECT_DIR)/flow/backend.tcl
+
+# one round a session, reading the previous round's database and SPEF
+set round $::env(ECO_ROUND)
+set input $::env(ECO_INPUT)
+read_corners
+read_db $flow_dir/$input.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_parasitics
+set_dont_use $dont_use_cells
+set_propagated_clock [all_clocks]
+
+# the incremental router keeps the route stage's layers and reserves
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+foreach {layers adjustment} {M2 0.6 M3 0.45 M4-M7 0.2} {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+set_placement_padding -global -left $detail_padding -right $detail_padding
+
+proc extract_and_report {label} {
+  global flow_dir platform
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $flow_dir/$label.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/$label.spef
+  }
+  report_timing_summary $label
+}
+
+# cells, masters and connections before a round
+proc snapshot {} {
+  global block placement connections
+  array unset placement
+  array unset connections
+  foreach inst [$block getInsts] {
+    set placement([$inst getName]) [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  foreach net [$block getNets] {
+    set connections([$net getName]) [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+  }
+}
+
+# a net is routed again when a pin was added or removed, or a cell on it
+# moved or changed master, since a resized cell's pins lie elsewhere
+proc touched_nets {} {
+  global block placement connections
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+    set changed [expr {![info exists connections($name)] || $connections($name) ne $pins}]
+    foreach iterm [$net getITerms] {
+      if {$changed} break
+      set inst [$iterm getInst]
+      set now [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+      set changed [expr {![info exists placement([$inst getName])] || $placement([$inst getName]) ne $now}]
+    }
+    if {$changed} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Hold is repaired past zero because sign-off's fast corner read 3.3 ps below
+# the flow's own extraction in run r06. Setup keeps a little in hand for the
+# rerouted nets, which the repair sees only as global routes.
+set eco_setup_margin 3
+set eco_hold_margin 8
+set route_passes 24
+
+# repair on the extracted wires; changed nets fall back to global routes
+global_route -start_incremental
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/$input.spef
+}
+report_timing_summary eco.round$round.before
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco.round$round.before.electrical.rpt
+snapshot
+set count_before [llength [$block getInsts]]
+repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# only new and resized cells move
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists placement($name)] && [lindex $placement($name) 2] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+if {[catch {check_placement -verbose} message]} {
+  fail "check_placement: $message"
+}
+
+# wires of the touched nets go, and the router lays them again
+set nets [touched_nets]
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists placement($name)] && [lindex $placement($name) 2] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+set added [expr {[llength [$block getInsts]] - $count_before}]
+foreach net $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco round $round: $added cells added, $resized resized, wires of [llength $nets] nets removed"
+global_route -end_incremental -congestion_report_file $report_dir/eco.round$round.congestion.rpt
+global_connect
+check_supply_pins
+
+detailed_route -output_drc $report_dir/eco.round$round.drc.rpt -droute_end_iter $route_passes -verbose 1
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  fail "eco round $round: $violations DRC violations, see $report_dir/eco.round$round.drc.rpt"
+}
+
+# the database is written ahead of extraction, which drops the router's patches
+write_db $flow_dir/eco.round$round.odb.new
+extract_and_report eco.round$round
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco.round$round.electrical.rpt
+set out [open $report_dir/eco.round$round.changes.rpt w]
+puts $out "cells_added $added"
+puts $out "cells_resized $resized"
+puts $out "nets_rerouted [llength $nets]"
+puts $out "drc_violations $violations"
+close $out
+file rename -force $flow_dir/eco.round$round.odb.new $flow_dir/eco.round$round.odb

@@ -1,0 +1,159 @@
+# scan chains reordered on the built clock tree
+
+# flop or scan_in port that feeds a scan input, through buffers
+proc scan_source {si} {
+  set net [$si getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[string match {scan_in\[*\]} [$bterm getName]]} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$driver getMTerm] getName] eq "QN"} {
+      return [list flop $inst]
+    }
+    if {![string match BUF* $master]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+# Neighbours on a chain that sit on different gated branches were 70 ps apart
+# at the fast corner in run r06, and their shift paths took most of the hold
+# buffers. Each chain keeps its flops and both ends. From the first flop on,
+# the next is the nearest one, within a window of the old order, whose clock
+# arrives no later than the current one's plus the tolerance. With no such
+# flop, the earliest clocked one of the window follows.
+proc reorder_scan_chains {tolerance window report} {
+  set block [ord::get_db_block]
+  array set next {}
+  set heads {}
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lappend flops $inst
+    set source [scan_source [$inst findITerm SI]]
+    if {![llength $source]} {
+      fail "scan order: no source found for the scan input of [$inst getName]"
+    }
+    lassign $source kind from
+    if {$kind eq "port"} {
+      lappend heads $inst
+    } elseif {[info exists next($from)]} {
+      fail "scan order: [$from getName] feeds two scan inputs"
+    } else {
+      set next($from) $inst
+    }
+  }
+
+  set out [open $report w]
+  puts $out "chain length links_over_tolerance_before links_over_tolerance_after wire_before_um wire_after_um"
+  set placed 0
+  set changed 0
+  foreach head $heads {
+    set order [list $head]
+    while {[info exists next([lindex $order end])]} {
+      lappend order $next([lindex $order end])
+    }
+    incr placed [llength $order]
+
+    # location and fast-corner arrival of each flop
+    foreach inst $order {
+      set location($inst) [$inst getLocation]
+      set arrivals [clock_arrivals [sta::find_pin "[$inst getName]/CLK"]]
+      if {![dict exists $arrivals {core_clk fast min}]} {
+        fail "scan order: no fast arrival at [$inst getName]/CLK"
+      }
+      set arrival($inst) [dict get $arrivals {core_clk fast min}]
+    }
+
+    set reordered [list [lindex $order 0]]
+    set current [lindex $order 0]
+    set middle [lrange $order 1 end-1]
+    for {set start 0} {$start < [llength $middle]} {incr start $window} {
+      set remaining [lrange $middle $start [expr {$start + $window - 1}]]
+      while {[llength $remaining]} {
+        lassign $location($current) x y
+        set best ""
+        set best_distance 0
+        set earliest ""
+        foreach inst $remaining {
+          if {$earliest eq "" || $arrival($inst) < $arrival($earliest)} {
+            set earliest $inst
+          }
+          if {$arrival($inst) > $arrival($current) + $tolerance} continue
+          lassign $location($inst) u v
+          set distance [expr {abs($u - $x) + abs($v - $y)}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+          }
+        }
+        if {$best eq ""} {
+          set best $earliest
+        }
+        lappend reordered $best
+        set remaining [lsearch -all -inline -not -exact $remaining $best]
+        set current $best
+      }
+    }
+    lappend reordered [lindex $order end]
+
+    # figures of the chain before and after
+    set figures {}
+    foreach list [list $order $reordered] {
+      set over 0
+      set wire 0
+      foreach from [lrange $list 0 end-1] to [lrange $list 1 end] {
+        if {$arrival($to) > $arrival($from) + $tolerance} {
+          incr over
+        }
+        lassign $location($from) x y
+        lassign $location($to) u v
+        set wire [expr {$wire + abs($u - $x) + abs($v - $y)}]
+      }
+      lappend figures $over [format %.1f [expr {$wire / 1000.0}]]
+    }
+    set index [string trim [string range [lindex [scan_source [$head findITerm SI]] 1] 8 end] \]]
+    puts $out "$index [llength $order] [lindex $figures 0] [lindex $figures 2] [lindex $figures 1] [lindex $figures 3]"
+
+    # new links: each scan input straight onto the previous flop's output
+    foreach from [lrange $reordered 0 end-1] to [lrange $reordered 1 end] {
+      if {[info exists next($from)] && $next($from) eq $to} continue
+      set si [$to findITerm SI]
+      $si disconnect
+      $si connect [[$from findITerm QN] getNet]
+      incr changed
+    }
+  }
+  close $out
+  if {$placed != [llength $flops]} {
+    fail "scan order: [llength $flops] scan flops, [expr {$placed}] on chains from scan_in"
+  }
+
+  # buffers left without a load
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] > 1} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set found 1
+    }
+  }
+  puts "scan order: [llength $heads] chains, $changed scan inputs moved, $removed buffers removed"
+}
