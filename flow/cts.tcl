@@ -198,7 +198,7 @@ report_timing_summary cts.before_repair
 # against a minimum delay below zero, put back once the repair is done.
 set cts_setup_margin 10
 set cts_hold_margin 5
-set port_hold_margin 15
+set port_hold_margin 8
 set_input_delay {*}$::outside -min -$port_hold_margin [get_ports {in_* scan_in[*]}]
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin

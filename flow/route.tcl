@@ -31,7 +31,7 @@ report_timing_summary route.global.before_repair
 set route_setup_margin 10
 set route_hold_margin 12
 set route_slew_margin 15
-set port_hold_margin 15
+set port_hold_margin 8
 set_placement_padding -global -left $detail_padding -right $detail_padding
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin

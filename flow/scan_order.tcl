@@ -30,9 +30,10 @@ proc scan_source {si} {
 # Neighbours on a chain that sit on different gated branches were 70 ps apart
 # at the fast corner in run r06, and their shift paths took most of the hold
 # buffers. Each chain keeps its flops and both ends. From the first flop on,
-# the next is the nearest one, within a window of the old order, whose clock
-# arrives no later than the current one's plus the tolerance. With no such
-# flop, the earliest clocked one of the window follows.
+# the next is the nearest one, within a window of the old order, on the same
+# clock net, where the derates cost nothing. Failing that, it is the nearest
+# whose clock arrives no later than the current one's plus the tolerance, and
+# failing that the earliest clocked one of the window.
 proc reorder_scan_chains {tolerance window report} {
   set block [ord::get_db_block]
   array set next {}
@@ -69,6 +70,7 @@ proc reorder_scan_chains {tolerance window report} {
     # location and fast-corner arrival of each flop
     foreach inst $order {
       set location($inst) [$inst getLocation]
+      set leaf($inst) [[[$inst findITerm CLK] getNet] getName]
       set arrivals [clock_arrivals [sta::find_pin "[$inst getName]/CLK"]]
       if {![dict exists $arrivals {core_clk fast min}]} {
         fail "scan order: no fast arrival at [$inst getName]/CLK"
@@ -84,18 +86,20 @@ proc reorder_scan_chains {tolerance window report} {
       while {[llength $remaining]} {
         lassign $location($current) x y
         set best ""
-        set best_distance 0
+        set best_rank {}
         set earliest ""
         foreach inst $remaining {
           if {$earliest eq "" || $arrival($inst) < $arrival($earliest)} {
             set earliest $inst
           }
-          if {$arrival($inst) > $arrival($current) + $tolerance} continue
+          set other [expr {$leaf($inst) ne $leaf($current)}]
+          if {$other && $arrival($inst) > $arrival($current) + $tolerance} continue
           lassign $location($inst) u v
-          set distance [expr {abs($u - $x) + abs($v - $y)}]
-          if {$best eq "" || $distance < $best_distance} {
+          set rank [list $other [expr {abs($u - $x) + abs($v - $y)}]]
+          if {$best eq "" || [lindex $rank 0] < [lindex $best_rank 0] ||
+              ([lindex $rank 0] == [lindex $best_rank 0] && [lindex $rank 1] < [lindex $best_rank 1])} {
             set best $inst
-            set best_distance $distance
+            set best_rank $rank
           }
         }
         if {$best eq ""} {

@@ -54,7 +54,30 @@ if {$stage eq "scan"} {
 
 # hold of the shift paths, which the functional mode leaves untimed
 if {[info exists ::env(SHIFT_REPAIR)] && $::env(SHIFT_REPAIR) eq "1"} {
-  repair_timing -hold -hold_margin 10
+  # the functional mode times the scan inputs too and repairs them with the
+  # clock tree stage's margin, so the same margin here adds nothing to them
+  set shift_hold_margin 5
+
+  # scan_en reaches every scan flop through one buffer tree, and in run r06
+  # its hold took 3,400 buffers at the scan enable pins. Delay buffers after
+  # the port buffer mend it once for all of them.
+  set enable_net [[$block findBTerm scan_en] getNet]
+  set port_loads [$enable_net getITerms]
+  if {[llength $port_loads] != 1 || ![string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+    fail "scan_en has no port buffer"
+  }
+  set enable_root [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+  set enable_pins [get_pins -hierarchical */SE]
+  for {set count 0} {$count < 12} {incr count} {
+    set path [find_timing_paths -path_delay min -to $enable_pins -group_path_count 1]
+    set slack [get_property $path slack]
+    puts "shift: scan_en hold [format %.1f $slack] ps with $count delay buffers"
+    if {$slack >= $shift_hold_margin} break
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$enable_root getName] -buffer_name scan_en_delay_$count
+    estimate_parasitics -placement
+  }
+
+  repair_timing -hold -hold_margin $shift_hold_margin
   set_placement_padding -global -left $detail_padding -right $detail_padding
   detailed_placement
   if {[catch {check_placement -verbose} message]} {
