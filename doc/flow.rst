@@ -147,18 +147,19 @@ the stage.
 Floorplan
 ---------
 
-The core is sized from the synthesized netlist::
+The outline is fixed. It was sized at the RTL freeze from the synthesized netlist::
 
     core area = (cell area + macro area + tap area) / 0.48
     core width = sqrt(core area / 1.5),  core height = 1.5 x core width
 
-The width is rounded to the site (0.054 um) and the height to the row (0.27 um). The tap area is
-estimated from the core's rows and the 25 um tap distance, and the estimate is slightly high, so the
-floorplan lands a little under 48%. The core lies 2.16 um inside the die on every side, a multiple
-of the row height and of the M4 pitch (0.048 um), so that macros flush with the core edge keep their
-pins on M4 tracks. The present netlist has 9,365 um2 of cells (by their LEF outlines) and
-12,392 um2 of macros, which gives a core of 174.85 x 262.17 um in a die of 179.17 x 266.49 um, at
-47.9% utilization.
+with the width rounded to the site (0.054 um) and the height to the row (0.27 um). That netlist
+had 9,442 um2 of cells and 12,392 um2 of macros (run r06), which gave a core of 175.284 x
+262.98 um in a die of 179.604 x 267.30 um (48,008 um2) at 47.78% utilization. ``flow/settings.tcl``
+now gives the core as these two figures, and a later change that adds cells raises the utilization
+inside the same outline. The floorplan report and ``scripts/check_floorplan.py`` judge the
+utilization against the 48% of the freeze. The core lies 2.16 um inside the die on every side, a
+multiple of the row height and of the M4 pitch (0.048 um), so that macros flush with the core edge
+keep their pins on M4 tracks.
 
 The datapath runs west to east across the north part of the core, and the memories sit south of it
 in lookup order. Macros are found by their master and placed FIRM, never turned. Their signal pins
@@ -415,13 +416,19 @@ The back-end stages run on 8 threads and read both the slow and the fast corner
      - tree built by ``clock_tree_synthesis``, then balanced (see below); the SRAM clock gates
        taken off before the tree and hung on the tree net that brings the macro's clock pin
        closest to 40 ps ahead of the flops' mean at the fast corner, the gate's own delay
-       included; the func constraints read again with ``clock_tree_built`` set,
-       setup and hold repair at both corners (5 ps hold margin), slew repair with a 15% margin
+       included; the scan chains reordered on the tree (see below); the func constraints read
+       again with ``clock_tree_built`` set, setup (10 ps margin) and hold (5 ps margin, 8 ps
+       more at the input ports) repair at both corners, slew repair with a 15% margin
    * - ``route``
-     - global routing on M2 to M7, repair of setup, hold (12 ps margin) and slew (15% margin) on
-       global-route parasitics with incremental rerouting, antenna repair, detailed routing
+     - global routing on M2 to M7, repair of setup (10 ps margin), hold (12 ps margin, 8 ps more
+       at the input ports) and slew (15% margin) on global-route parasitics with incremental
+       rerouting, antenna repair, detailed routing
+   * - ``eco``
+     - rounds of setup and hold repair on the extracted wires of the routed database, each
+       rerouting the nets that changed (see below); none when the route stage meets its targets
    * - ``finish``
-     - fill, final checks, ``final.odb``, ``final.def``, ``final.v`` and ``final.gds``
+     - fill, final checks, ``final.odb``, ``final.def``, ``final.v`` and ``final.gds`` from the
+       ECO database
 
 The tree builder balances the branches of a gated tree coarsely. In run r05 one branch of the
 free-running tree clocked the input port registers up to 78 ps after the mean, and in run r04
@@ -448,17 +455,49 @@ clock buffers are legalized.
      - 78.0 / 82.0
      - 12.3 / 30.9
 
-The route stage's margins follow run r05, in which hold on the extracted wires came out 11 ps
-below the stage's figure on global-route parasitics, and the worst signal slew 11% above it.
-The route and shift reports of a routed database read the extracted SPEF back at each corner.
+The route stage's margins follow runs r05 and r06. In r05 hold on the extracted wires came out
+11 ps below the stage's figure on global-route parasitics, and the worst signal slew 11% above
+it. In r06 the checksum paths into ``u_csum.u_partial_p10`` lost 11 ps of setup the same way,
+and the input port ``in_empty[4]`` lost 17 ps of hold. Input ports take a 0 ps minimum delay
+against a register near the mean, so the early and late derates alone (5% each way on about
+240 ps of insertion at FF) cost them some 24 ps of hold. Their repair therefore runs against a
+minimum input delay of -8 ps, which is put back to 0 once the repair is done. The route and shift
+reports of a routed database read the extracted SPEF back at each corner.
+
+Scan chains are stitched by location at the scan stage, before the tree exists. Neighbours there
+often sit behind different clock gates, and in run r06 their shift paths and the ``scan_en``
+paths took most of the 11,417 hold buffers of the cts stage. ``flow/scan_order.tcl`` reorders
+each chain once the tree is built and balanced. A chain keeps its flops and both its ends. From
+the first flop on, the next one is taken from a window of 256 flops of the old order: the
+nearest on the same clock net, where the derates cost nothing, else the nearest whose clock
+arrives at most 10 ps after the current one at the fast corner, else the earliest clocked one.
+``reports/cts.scan_order.rpt`` gives each chain's links over that tolerance and its wire length
+before and after.
+
+The shift view leaves ``scan_en`` free (see below), so its 14,313 scan enable pins carry a hold
+check against the port. The shift session of the cts stage mends it at the root: it adds
+``BUFx2`` delay buffers after the port buffer until the worst hold slack at those pins reaches
+the repair margin, and repair then takes only what remains. The shift repair uses the cts
+stage's 5 ps margin, since the func mode already times and repairs the scan inputs.
+
+The ``eco`` stage (``flow/eco.sh`` around ``flow/eco.tcl``) starts from the routed database and
+its extracted SPEF. While setup at SS is below 0 ps or hold at FF below 4 ps, it runs a round in
+a session of its own: the SPEF is read at both corners over global-route estimates, setup (3 ps
+margin) and hold (8 ps margin) are repaired, the unchanged cells are locked through detailed
+placement, and the wires of every net whose pins changed, moved or changed master are removed
+and routed again incrementally. The round then extracts and reports again. A round that improves
+neither figure ends the stage, and the best round's database and SPEF become ``eco.odb`` and
+``eco.spef``. The hold target of 4 ps covers the 3.3 ps by which sign-off read the fast corner
+below the flow's own extraction in run r06. The detailed router works over the whole die in an
+ECO round too, so a round costs about as long as the first pass of the route stage.
 
 Global routing keeps 60% of M2 and 45% of M3 in reserve, and 20% above. With a flat 25% the
 router's markers after its first pass in run r04 lay on M2 and M3 for about three quarters,
 while M6 and M7 carried 14% and 7% of their capacity.
 
 OpenSTA passes no clock edge through a clock gate whose SE pin is held at 1, so the shift check
-leaves ``scan_en`` free with no input delay, and every gated flop stays timed. The committed shift
-constraints are not changed for this. ``scripts/clock_report.tcl`` reports insertion delay and
+leaves ``scan_en`` free with a 0 ps input delay from the mean clock arrival, and every gated flop
+stays timed. The committed shift constraints are not changed for this. ``scripts/clock_report.tcl`` reports insertion delay and
 spread for the free-running, gated and SRAM branches apart, and ``make scan-shift`` simulates a
 pattern through every chain of the scan stage's netlist in Icarus.
 

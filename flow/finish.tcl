@@ -1,5 +1,6 @@
 source $::env(PROJECT_DIR)/flow/backend.tcl
 source $::env(PROJECT_DIR)/scripts/clock_report.tcl
+source $::env(PROJECT_DIR)/scripts/hold_report.tcl
 
 clear_reports finish
 read_stage eco
@@ -62,6 +63,7 @@ set_propagated_clock [all_clocks]
 check_constraints finish
 report_timing_summary finish
 clock_report $report_dir/finish.clock.rpt [port_registers]
+hold_buffer_report $report_dir/finish.hold_buffers.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/finish.electrical.rpt
 tee -file $report_dir/finish.area.rpt -quiet {report_design_area}
 tee -file $report_dir/finish.cells.rpt -quiet {report_cell_usage}
