@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 SIGNOFF_CONFIG := signoff/terryn_spp.toml
 GLOBAL_PLACED_ODB = $(FLOW_DIR)/global_place.odb
 
-.PHONY: all test bench early early-ci check check-ci signoff pictures power-sources power-sources-check clean
+.PHONY: all test bench early early-ci check check-ci signoff pictures power-sources power-sources-check platform-test clean
 
 all: place
 
@@ -44,10 +44,14 @@ power-sources-check: $(FLOW_DIR)/pdn.odb
 	ODB=$(FLOW_DIR)/pdn.odb OUT=$(FLOW_DIR)/power_sources.toml $(OPENROAD) -no_init -no_splash -exit scripts/power_sources.tcl
 	diff -u $(POWER_SOURCES) $(FLOW_DIR)/power_sources.toml || { echo "$(POWER_SOURCES) is out of date: make power-sources"; exit 1; }
 
-# the project's own checks
-check: flow-check cases-check reset-x-rtl power-sources-check
+# the platform script on its bad inputs and on the installed kit
+platform-test:
+	tests/setup_platform/run.sh
 
-check-ci: global_place cases-check reset-x-rtl power-sources-check
+# the project's own checks
+check: flow-check cases-check reset-x-rtl power-sources-check platform-test
+
+check-ci: global_place cases-check reset-x-rtl power-sources-check platform-test
 	$(PYTHON) scripts/check_floorplan.py --odb $(GLOBAL_PLACED_ODB)
 	$(PYTHON) scripts/count_slvt.py $(SYNTH_NETLIST) $(GLOBAL_PLACED_ODB)
 

@@ -1,59 +1,403 @@
-Integration notes
-=================
+Terryn-SPP integration
+======================
 
-Terryn-SPP is placed once in each of the sixteen port groups, between tunnel termination on its
-west edge and the traffic manager on its east edge. These notes give what the chip needs to know
-beyond the port behaviour in the interface document.
+Terryn-SPP is placed once in each port group, with tunnel termination against its west edge and
+the traffic manager against its east edge. It is a flat hard block of 179.604 x 267.3 um on
+ASAP7, clocked by ``core_clk`` at 850 MHz, with eight SRAM macros inside. This document gives what
+the chip needs beyond the port behaviour of *Terryn-SPP interface*.
 
-Clocks and reset
+The block is not signed off. Its figures come from run r06 (commit 75a149d, RTL c419d0e), whose
+sign-off failed only the slack check (see Open items). A closing run is in progress, and its
+figures will replace those given here. Figures whose source reads *clock_report on the r06
+database* were measured with ``scripts/clock_report.tcl`` on the final database and SPEF of r06,
+one corner per session.
+
+Outline and pins
 ----------------
 
-``core_clk`` runs at 850 MHz in functional mode. During scan shift the chip's clock controller
-drives the 100 MHz scan clock on the same pin, so the block has one clock root and no clock
-multiplexer. ``rst_n`` may be asserted and released asynchronously. The block synchronizes it and
-acts four ``core_clk`` edges later. ``core_clk`` must run while ``rst_n`` is low for the reset to
-take effect. ``test_mode`` and ``scan_en`` are static low in functional operation.
+The abstract LEF describes a ``CLASS BLOCK`` macro of 179.604 x 267.3 um. Its obstructions cover
+M1 to M9 over the whole outline from y = 2.059 um upwards, and the chip routes nothing across
+the block. Coordinates below are taken from the LEF origin at the lower left corner. Signal pins
+are stubs 0.24 um deep and 0.024 um wide on three edges. The south edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 8 54 20
+
+   * - Edge
+     - Layer
+     - Pitch
+     - Order
+     - Span (um)
+   * - west
+     - M4
+     - 0.144 um
+     - from the bottom: ``in_end``, ``in_start``, ``in_valid``, ``in_empty[0]`` to ``[5]``
+       alternating with ``in_src_port[0]`` to ``[5]``, ``in_src_port[6]`` and ``[7]``, then
+       ``in_data[0]`` to ``in_data[511]``
+     - y 186.828 to 262.860
+   * - east
+     - M4
+     - 0.144 um
+     - each ``out_*`` pin at the height of its ``in_*`` twin (``out_data[N]`` faces
+       ``in_data[N]``), then ``out_exception`` and ``out_eg_port[0]`` to ``[7]``
+     - y 186.828 to 264.156
+   * - north
+     - M5
+     - 0.576 um
+     - from the west: ``scan_in[0]`` to ``[15]``, ``scan_en``, ``test_mode``, ``rst_n``,
+       ``core_clk``, ``scan_out[0]`` to ``[15]``
+     - x 78.876 to 99.036
+   * - ``VDD``, ``VSS``
+     - M9
+     - see Power
+     - twelve vertical straps of 1.8 um for each rail
+     - y 2.151 to 265.149
+
+``core_clk`` lies at x = 89.820 um, 0.018 um east of the middle of the north edge. Source: abstract
+LEF of r06.
 
 Port timing
 -----------
+
+Every input is modelled as driven by ``BUFx2_ASAP7_75t_R`` and every output as loaded with 4 fF.
+Each data port reaches a register next to its pin through a port buffer. The delays outside the
+block are counted from the block's mean clock arrival and not from the ``core_clk`` pin. The
+constraints take as their reference the clock pin of the register that lies nearest the mean
+arrival of all registers at every corner. A chip register clocked at that mean therefore sees
+exactly the budgets below. The clock uncertainty is 35 ps for setup and 8 ps for hold on both
+sides of a port.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Budget inside the block
-     - Outside
+     - Mode
+     - Outside the block, max / min (ps)
+     - Left to the block (ps)
    * - ``in_*``
-     - 1.176 ns less 470 ps of input delay
-     - driven by tunnel termination, a neighbour, through a BUFx2 equivalent
+     - func and shift
+     - 470 / 0
+     - 706
    * - ``out_*``
-     - 1.176 ns less 590 ps of output delay
-     - the traffic manager, farther away, 4 fF of pin load
-   * - ``rst_n``, ``test_mode``, ``scan_en``
-     - asynchronous or static
-     - north edge
+     - func and shift
+     - 590 / 0
+     - 586
+   * - ``scan_in``, ``scan_out``
+     - func
+     - 470 / 0 and 590 / 0
+     - 706 and 586
+   * - ``scan_in``, ``scan_out``
+     - shift, 10 ns
+     - 3000 / 0
+     - 7000
+   * - ``scan_en``, ``test_mode``
+     - func and shift
+     - held low in func and high in shift
+     -
+   * - ``rst_n``
+     - func and shift
+     - asynchronous, no hold check
+     - 800 from the pin
 
-Every port has a register next to its pin, and the port registers are clocked at the mean clock
-arrival of the block, so the budgets above hold against the block's own clock pin.
+A minimum of 0 ps means that data may change at the mean clock arrival itself. Sign-off of r06
+found each of the 1,081 port registers within 34.4 ps of the mean arrival at SS, 23.8 ps at TT
+and 19.1 ps at FF, against a limit of 58.8 ps (5% of the period).
 
-Bring-up
---------
+Clock
+-----
 
-After reset the enable bit is clear, and every data packet leaves as an exception to port 255.
-The CPU loads the path, hop and template tables with write commands, then sets the enable bit.
-Replies come back on port 255 in the request's slot. Tables keep their contents through a reset,
-so after a reset only the enable bit must be written again.
+``core_clk`` is the block's only clock root. In shift mode the chip's clock controller drives the
+100 MHz scan clock on the same pin, and the block has no clock multiplexer. The table gives the
+insertion delay from the pin to the clock pins of the 14,313 registers, with the SRAM clock pins
+apart. Source: clock_report on the r06 database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean, early / late (ps)
+     - Earliest register (ps)
+     - Latest register (ps)
+     - SRAM clock pins (ps)
+     - Ideal edge, earliest / latest (ps)
+   * - SS, 0.63 V, 100 C
+     - 383.5 / 439.5
+     - 329.4
+     - 485.9
+     - 322.4 to 394.3
+     - 270.4 / 389.6
+   * - TT, 0.70 V, 25 C
+     - 277.7 / 317.8
+     - 235.8
+     - 353.3
+     - 231.8 to 282.0
+     - 206.2 / 296.4
+   * - FF, 0.77 V, 0 C
+     - 219.6 / 250.7
+     - 184.5
+     - 280.4
+     - 179.4 to 220.5
+     - 169.6 / 242.7
+
+All but the last column are taken under sign-off's conditions. The pin is driven by the constraints'
+``BUFx2_ASAP7_75t_R``, every cell and wire carries the 5% early and late derate, and the wires are
+the extracted SPEF of r06. The earliest register comes from the early analysis and the latest from
+the late one. The midpoint of the two means (411.5 ps at SS, 297.8 ps at TT and 235.1 ps at FF)
+is the arrival from which the port budgets count, and the chip's tree should be balanced to it.
+
+The last column drops the driver and the derate, which is how the Liberty models of the hand-off
+views carry the tree. Their clock tree paths run from 268.1 to 389.6 ps at the slow corner and
+from 164.1 to 242.7 ps at the fast one, where the earliest pin is an SRAM clock pin. A chip flow
+that adds its own driver at the pin should start from this column. The ``core_clk`` pin presents
+18.7 fF in the slow model and 19.2 fF in the fast one.
+
+Reset
+-----
+
+``rst_n`` is active low and may be asserted and released at any time. It passes a two-flop
+synchronizer and two register levels, and the block is in reset at edge ``e`` of ``core_clk``
+when ``rst_n`` was low at edge ``e - 4``. The reset is synchronous inside the block, and
+``core_clk`` must run while ``rst_n`` is low. Inside the block the path from the pin is bounded
+at 800 ps and has no hold check. The behaviour at the pins follows *Terryn-SPP interface*,
+section Reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - In reset
+   * - ``in_*``
+     - ignored. After release, the first beat that can be taken is sampled four edges after the
+       first edge with ``rst_n`` high
+   * - ``out_valid`` and the other ``out_*`` control outputs
+     - low, except for one closing beat when a packet was open at the first edge in reset
+   * - ``out_data``
+     - unspecified while ``out_valid`` is low
+   * - ``scan_out``
+     - low while ``scan_en`` is low, with or without reset
+
+Because no output is defined at power-on until the second edge in reset, ``rst_n`` must be low
+for at least two edges of a running ``core_clk`` after power-up. Reset clears the enable bit and
+keeps the tables, and data packets leave as exceptions to port 255 until the CPU sets the bit
+again.
+
+With ``test_mode`` high the synchronizer is bypassed, and the block is in reset at edge ``e`` when
+``rst_n`` was low at edge ``e - 2``. ``rst_n`` then feeds a register directly and is timed only
+against the 800 ps bound, so the tester should change it away from the rising edge of the scan
+clock. ``test_mode`` must be steady from four edges before a change of ``rst_n`` to four edges
+after it.
+
+Scan
+----
+
+Full scan covers all 14,313 flops in 16 chains. ``scan_in[N]`` starts chain ``N`` and
+``scan_out[N]`` ends it. The ASAP7 scan flop has only an inverted output, so a chain of odd length
+returns its pattern inverted. Source: r06, with the chains traced again on its final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops each
+     - Pattern at ``scan_out``
+   * - 0 to 8
+     - 895
+     - inverted
+   * - 9 to 15
+     - 894
+     - as shifted in
+
+Shift runs at 100 MHz on the ``core_clk`` pin with ``scan_en`` and ``test_mode`` both high.
+``scan_en`` high selects the scan input of every flop, enables every clock gate through its test
+enable, holds the chip and write enables of all eight SRAMs low so that no table is read or
+written, and opens the gate in front of each ``scan_out``. ``test_mode`` high bypasses the reset
+synchronizer and gives the tester direct control of the internal reset. Both must be held low in
+functional operation.
+
+``scan_en`` reaches every scan flop through a buffer tree. Sign-off holds it constant in both
+modes, and only the flow's own shift check times its paths, at the 100 MHz scan clock. It must
+therefore switch at scan speed.
+
+In shift mode r06 met setup at every corner, with +279.8 ps at SS as the worst, on the 800 ps
+bound of ``rst_n``. Hold in shift misses on the same input paths as in func (see Open items). The
+shift simulation of the final netlist passed on all 16 chains.
 
 Power
 -----
 
-The block draws standard-cell power from the M1 and M2 rails and its SRAMs from M5 straps over
-their M4 pins. Power enters from bumps on M9 at a 50 um pitch per rail. The static drop limit of
-3% per rail belongs to this block alone. The chip's own grid above the bumps must be budgeted
-separately, because the drops add.
+The grid has rails on M1 and M2 and, for each rail, straps on M5 and M6 every 5.4 um, on M7
+every 10.8 um, bundles of three 1.8 um straps on M8 every 25 um and bundles of four on M9 under
+the bump columns, 13.8 um wide. The M9 straps are the block's supply pins. The SRAMs take their
+supply from M5 straps over their M4 pins. *Physical flow*, section Power grid, gives the widths.
+
+Sign-off models flip-chip bumps with 16 um pads, each rail's on a 50 um grid and the two rails
+offset by 25 um in x and in y. Each pad feeds its M9 bundle at twelve points, three 7 um apart on
+each strap. The drop figures hold only for bumps at these positions, and the block must be placed
+where the chip's bump grid lands on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bump columns, x (um)
+     - Bump rows, y (um)
+     - Bumps
+   * - ``VDD``
+     - 51.402, 101.402, 151.402
+     - 14.66 to 214.66, every 50
+     - 15
+   * - ``VSS``
+     - 26.402, 76.402, 126.402
+     - 39.66 to 239.66, every 50
+     - 15
+
+The static drop of r06 was computed at TT (0.70 V) over the workload, with 56.4 mW in the block,
+21.7 mW of it in the SRAMs, and with every bump point held at the ideal supply. The limit is 3%
+of 0.70 V, 21.0 mV per rail. What the package, the bumps and the chip's grid drop above the block
+must stay within the remainder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's own drop
+     - Worst place (um)
+     - Left for the chip
+   * - ``VDD``
+     - 1.15% (8.06 mV)
+     - path bank 0 SRAM, at (10.52, 23.33)
+     - 1.85% (12.9 mV)
+   * - ``VSS``
+     - 0.76% (5.30 mV)
+     - a hold buffer, at (166.62, 215.46)
+     - 2.24% (15.7 mV)
+
+No dynamic drop was analysed.
+
+SRAM estimates
+--------------
+
+The fakeram macros have a typical timing and power view only (0.70 V, 25 C). The flow and sign-off
+use it at every corner with a 10% derate on its cells, and every figure that rests on it is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r06
+     - Rests on
+   * - power in the SRAMs over the workload
+     - 21.7 mW of 56.4 mW
+     - the fakeram Liberty, plus an assumed 1.5 mW for each 256-word macro and 2.5 mW for each
+       2048x39 macro
+   * - static drop on ``VDD``
+     - 1.15%, worst at path bank 0
+     - the SRAM power above
+   * - setup and hold of every path into or out of an SRAM
+     - met at every corner
+     - the typical view with the 10% derate
+   * - SRAM arcs of the hand-off Liberty models
+     - slow and fast models
+     - the typical view
 
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, the LEF abstract, Liberty views at the slow and fast corners, the
-netlist, SPEF and the SDC of each mode into ``build/handoff``.
+``make views`` writes the hand-off views of the final database to ``build/views``: the abstract
+LEF, Liberty timing models for the slow and the fast corner, the netlist, the SPEF, the GDS and
+the SDC of the func and shift modes. There is no typical model. The Liberty models leave out the
+driving cell of the constraints, and the chip's own drivers take its place. The GDS holds the
+SRAMs as abstracts without layout.
+
+Open items
+----------
+
+Sign-off of r06 ended in ``SIGNOFF FAIL``, and its one failing check of the design is slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Corner
+     - Slack
+     - Endpoints
+   * - setup, func
+     - SS
+     - -10.61 ps
+     - 5 of 29,574, the checksum mask of edit stage 9 into ``u_csum.u_partial_p10``
+   * - hold, func and shift
+     - FF
+     - -9.08 ps
+     - ``in_empty[4]`` to ``u_ingress.beat_empty[4]``
+   * - hold, func and shift
+     - FF
+     - -1.08 ps
+     - ``scan_in[14]`` to the first flop of chain 14
+   * - hold, func and shift
+     - TT
+     - -1.46 ps
+     - ``in_empty[4]`` to ``u_ingress.beat_empty[4]``
+
+The misses appear only on extracted wires, and the flow has no stage yet that repairs timing on
+the routed database. The hold misses assume input data that changes exactly at the mean clock
+arrival. A minimum delay outside the block of 9.1 ps on ``in_empty[4]`` and 1.1 ps on
+``scan_in[14]`` would cover them at FF. The flow's own shift check at the finish stage, which
+leaves ``scan_en`` free, reads hold at FF of -12.2 ps on ``in_empty[4]``, -4.1 ps on
+``scan_in[14]`` and -2.3 ps on ``scan_in[1]``.
+
+The following were not checked in r06:
+
+- DRC ran on 98 of the 486 windows of the die, and the SRAMs entered DRC and LVS as their LEF
+  pins.
+- The kit has no LVS deck and no antenna rules. LVS traced the metal and vias to the cells' pins
+  and extracted no device.
+- The switching activity for power came from a simulation without cell delays, which leaves out
+  glitch power.
+- One set of RC rules serves every corner.
+- No mode times capture with ``test_mode`` high and ``scan_en`` low.
+
+Platform set-up for other blocks
+--------------------------------
+
+``scripts/setup_platform.py`` copies the installed ASAP7 platform without the SLVT flavour. It
+needs only Python 3 and names no block, so another block can carry the script in its own tree.
+The kit is read from ``platforms/asap7`` below ``--flow-home`` (default ``$FLOW_HOME``, else
+``/opt/orfs/flow``) or from ``--kit``, and the copy is written to ``--out`` (default
+``$PLATFORM_COPY``, else ``build/platform/asap7``). ORFS is then pointed at the copy through
+``PLATFORM_DIR``.
+
+.. code-block:: bash
+
+   export FLOW_HOME=/opt/orfs/flow
+   python3 scripts/setup_platform.py --out build/platform/asap7
+   python3 scripts/setup_platform.py --check build/platform/asap7
+   make -f $FLOW_HOME/Makefile PLATFORM_DIR=$PWD/build/platform/asap7 DESIGN_CONFIG=config.mk
+
+The block must not list ``SLVT`` in ``ASAP7_USE_VT``, because the copy holds no SLVT library.
+The following files are written beside the copy, never inside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``asap7.stamp``
+     - hash of the kit, the script and the ``--vt`` and ``--tag`` options
+   * - ``asap7.removed.txt``
+     - the folders, Liberty files, views, cells, layers, settings and comment lines left out
+   * - ``asap7.left.txt``
+     - every SLVT reference of a refused copy, written only when a copy is refused
+
+The copy is rebuilt only when the stamp changes, so make targets of the block can depend on the
+stamp file. The installed kit is only read. Every file that does not name the flavour is copied
+unchanged, with its modification time. This covers the RVT and LVT libraries and views, the
+fakeram views, ``config.mk``, the KLayout technology, the RC rules and the grid and tap scripts.
+In the files that are edited, only the lines and blocks listed in ``asap7.removed.txt`` differ
+from the kit. The DRC deck keeps its lower-case variable for the implant layer 97/0.
+
+A missing kit folder or ``config.mk``, a copy that overlaps the kit, or any SLVT reference left
+in the copy stops the script with one line on standard error and exit status 1, and the
+installed copy is kept as it was. ``tests/setup_platform/run.sh`` shows each of these failures on
+a bad kit built in a temporary folder, and passes on the installed kit in about a minute.
