@@ -309,7 +309,23 @@ Hand-off views
 LEF, Liberty timing models for the slow and the fast corner, the netlist, the SPEF, the GDS and
 the SDC of the func and shift modes. There is no typical model. The Liberty models leave out the
 driving cell of the constraints, and the chip's own drivers take its place. The GDS holds the
-SRAMs as abstracts without layout.
+SRAMs as abstracts without layout. ASAP7 has one set of extraction rules, so the one SPEF
+serves both corners.
+
+The models carry no derate and no clock uncertainty, so the chip applies its own. Their
+clock-to-output is up to 1.6 ps early at 4 fF on the longest output wires, because the model
+shifts only the driver's delay with the outside load. ``rst_n`` is modelled as a setup check
+against ``core_clk``, and its 800 ps bound free of clock latency is not carried. VDD and VSS
+appear in the models as plain pins without timing.
+
+``make views-check`` reads the views as integration will (``scripts/check_views.py``). The LEF
+pins must equal the database's ports in name, direction, layer, edge and shape, and each model's
+pins must equal the netlist's ports with their directions and bus widths. Each port's setup and
+hold figure in a model must agree within 0.01 ps with flat timing of the views' netlist, SPEF and
+func SDC at the same corner, which differs only by rounding, and each clock-to-output figure
+within 2 ps, which is the measured 1.6 ps with a quarter added. ``make views-check-faults``
+shows the check failing on seven bad views, among them a LEF pin moved to another edge, a
+dropped Liberty pin and a setup figure shifted by 2 ps.
 
 Open items
 ----------

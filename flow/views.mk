@@ -5,7 +5,7 @@ VIEWS := $(VIEW_DIR)/terryn_spp.lef $(VIEW_DIR)/terryn_spp_slow.lib $(VIEW_DIR)/
   $(VIEW_DIR)/terryn_spp.v $(VIEW_DIR)/terryn_spp.spef $(VIEW_DIR)/terryn_spp.gds \
   $(VIEW_DIR)/terryn_spp_func.sdc $(VIEW_DIR)/terryn_spp_shift.sdc
 
-.PHONY: views
+.PHONY: views views-check views-check-faults
 
 views: $(VIEWS)
 
@@ -37,3 +37,17 @@ $(VIEW_DIR)/terryn_spp.gds: $(FINAL_GDS)
 $(VIEW_DIR)/terryn_spp_shift.sdc: $(SHIFT_SDC)
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
+
+# the views read as chip integration will: pins against the database and the
+# netlist, and each model against flat timing of the netlist and the SPEF.
+# The checks take the views as they are and never start the flow.
+VIEWS_CHECK_DIR := $(BUILD)/views_check
+VIEWS_CHECK_ARGS = --views $(VIEW_DIR) --flow $(FLOW_DIR) --platform $(PLATFORM_COPY)
+
+views-check:
+	$(PYTHON) scripts/check_views.py $(VIEWS_CHECK_ARGS) --work $(VIEWS_CHECK_DIR) \
+	  --threads $(FLOW_THREADS) --openroad $(OPENROAD)
+
+views-check-faults:
+	OPENROAD=$(OPENROAD) VIEWS_CHECK_THREADS=$(FLOW_THREADS) \
+	  $(PYTHON) tests/views/bad_views.py $(VIEWS_CHECK_ARGS) --work $(VIEWS_CHECK_DIR)/faults

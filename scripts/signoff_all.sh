@@ -44,6 +44,8 @@ own_check slvt_count python3 scripts/count_slvt.py build/synth/terryn_spp.v buil
   build/flow/floorplan.odb build/flow/pdn.odb build/flow/global_place.odb build/flow/place.odb build/flow/scan.odb \
   build/flow/cts.odb build/flow/route.odb build/flow/eco.odb build/flow/final.odb
 own_check floorplan python3 scripts/check_floorplan.py --odb build/flow/final.odb
+own_check views python3 scripts/check_views.py
+own_check views_faults python3 tests/views/bad_views.py
 own_check idle_power scripts/idle_power.sh build/flow/final.v build/flow/final.odb
 
 echo "=== summary"
