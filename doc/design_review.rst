@@ -147,3 +147,14 @@ it. Bench runs are named by their ``+test`` plusarg.
      - The scan stage puts an AND with ``scan_en`` ahead of each ``scan_out`` port buffer.
      - ``scripts/reset_x.sh netlist`` on the final netlist (137 edges with ``scan_out`` unknown
        in run r05, none in run r06)
+   * - P7
+     - The plan stitches the scan chains by location before the clock tree exists. Neighbours on
+       a chain then sit behind different clock gates, up to 70 ps apart at FF, and in run r06
+       the cts stage took 7,705 hold buffers on the scan inputs and some 1,700 on the input
+       ports and the ``scan_en`` tree, of 11,417 in all.
+     - serious
+     - The cts stage reorders each chain on the built tree, keeping its flops and ends, and
+       prefers a neighbour on the same clock net. The shift session mends ``scan_en`` hold with
+       a delay buffer at its root.
+     - ``reports/cts.scan_order.rpt`` and ``reports/finish.hold_buffers.rpt``; run r07 (4,586
+       hold buffers at the cts stage, 1,174 of them on scan inputs)

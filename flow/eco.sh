@@ -41,7 +41,7 @@ for ((round = 1; round <= rounds; round++)); do
   if met "$setup" "$hold"; then
     break
   fi
-  ECO_ROUND=$round ECO_INPUT=$best "$@" 2>&1 | tee "$flow_dir/logs/eco.round$round.log"
+  ECO_ROUND=$round ECO_INPUT=$best ECO_SETUP_TARGET=$setup_target ECO_HOLD_TARGET=$hold_target "$@" 2>&1 | tee "$flow_dir/logs/eco.round$round.log"
   setup=$(figure "$report_dir/eco.round$round.timing.rpt" setup_wns_ss)
   hold=$(figure "$report_dir/eco.round$round.timing.rpt" hold_wns_ff)
   now=$(shortfall "$setup" "$hold")

@@ -45,8 +45,41 @@ proc snapshot {} {
   }
 }
 
+# RVT cells on the worst setup paths take their LVT twin, pass by pass, until
+# the paths reach the target or hold no RVT cell. The wires stay, and so do
+# their extracted parasitics.
+proc swap_to_lvt {target passes} {
+  set swapped 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 100 \
+      -endpoint_path_count 1 -slack_max $target]
+    set count 0
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port]} continue
+        set inst [$pin instance]
+        set cell [[$inst liberty_cell] name]
+        if {![regexp {^(.*)_ASAP7_75t_R$} $cell -> base] || [regexp {^(ICG|SDF|DFF|TAP|FILL|DECAP)} $base]} continue
+        set twin [get_lib_cells -quiet */${base}_ASAP7_75t_L]
+        if {![llength $twin]} continue
+        replace_cell $inst [lindex $twin 0]
+        incr count
+      }
+    }
+    incr swapped $count
+    if {!$count} break
+  }
+  return $swapped
+}
+
+# masters of one layout, the flavour left out
+proc layout_of {master} {
+  return [regsub {_ASAP7_75t_[LR]$} $master {}]
+}
+
 # a net is routed again when a pin was added or removed, or a cell on it
-# moved or changed master, since a resized cell's pins lie elsewhere
+# moved or changed size, since a resized cell's pins lie elsewhere
 proc touched_nets {} {
   global block placement connections
   set nets {}
@@ -60,8 +93,9 @@ proc touched_nets {} {
     foreach iterm [$net getITerms] {
       if {$changed} break
       set inst [$iterm getInst]
-      set now [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-      set changed [expr {![info exists placement([$inst getName])] || $placement([$inst getName]) ne $now}]
+      set now [list [$inst getLocation] [$inst getOrient] [layout_of [[$inst getMaster] getName]]]
+      set changed [expr {![info exists placement([$inst getName])] ||
+                         [lreplace $placement([$inst getName]) 2 2 [layout_of [lindex $placement([$inst getName]) 2]]] ne $now}]
     }
     if {$changed} {
       lappend nets $net
@@ -87,13 +121,25 @@ report_timing_summary eco.round$round.before
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco.round$round.before.electrical.rpt
 snapshot
 set count_before [llength [$block getInsts]]
-repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning
-repair_timing -hold -hold_margin $eco_hold_margin
+
+# An LVT and an RVT cell of one size share their layout, so a flavour swap
+# needs no new wires. Setup tries that first, and other moves only if it
+# falls short. Hold is repaired only while it misses the stage's target.
+set setup_target $::env(ECO_SETUP_TARGET)
+set hold_target $::env(ECO_HOLD_TARGET)
+set swapped [swap_to_lvt [expr {$setup_target + $eco_setup_margin}] 20]
+puts "eco round $round: $swapped cells swapped from RVT to LVT"
+if {[sta::worst_slack -max -scene slow] < $setup_target} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning
+}
+if {[sta::worst_slack -min -scene fast] < $hold_target} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
 
 # only new and resized cells move
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists placement($name)] && [lindex $placement($name) 2] eq [[$inst getMaster] getName] &&
+  if {[info exists placement($name)] && [layout_of [lindex $placement($name) 2]] eq [layout_of [[$inst getMaster] getName]] &&
       [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
@@ -128,10 +174,14 @@ global_route -end_incremental -congestion_report_file $report_dir/eco.round$roun
 global_connect
 check_supply_pins
 
-detailed_route -output_drc $report_dir/eco.round$round.drc.rpt -droute_end_iter $route_passes -verbose 1
-set violations [detailed_route_num_drvs]
-if {$violations > 0} {
-  fail "eco round $round: $violations DRC violations, see $report_dir/eco.round$round.drc.rpt"
+# flavour swaps alone leave every wire in place
+set violations 0
+if {[llength $nets]} {
+  detailed_route -output_drc $report_dir/eco.round$round.drc.rpt -droute_end_iter $route_passes -verbose 1
+  set violations [detailed_route_num_drvs]
+  if {$violations > 0} {
+    fail "eco round $round: $violations DRC violations, see $report_dir/eco.round$round.drc.rpt"
+  }
 }
 
 # the database is written ahead of extraction, which drops the router's patches
