@@ -482,14 +482,19 @@ stage's 5 ps margin, since the func mode already times and repairs the scan inpu
 
 The ``eco`` stage (``flow/eco.sh`` around ``flow/eco.tcl``) starts from the routed database and
 its extracted SPEF. While setup at SS is below 0 ps or hold at FF below 4 ps, it runs a round in
-a session of its own: the SPEF is read at both corners over global-route estimates, setup (3 ps
-margin) and hold (8 ps margin) are repaired, the unchanged cells are locked through detailed
-placement, and the wires of every net whose pins changed, moved or changed master are removed
-and routed again incrementally. The round then extracts and reports again. A round that improves
+a session of its own. The SPEF is read at both corners over global-route estimates. Setup is
+mended first by giving RVT cells on the worst paths their LVT twin, which has the same layout,
+so the wires and their parasitics stay. Only if that falls short does ``repair_timing`` size and
+buffer (3 ps margin). Hold is repaired (8 ps margin) only while it misses its target. The
+unchanged cells are locked through detailed placement, and the wires of every net whose pins
+changed, moved or changed size are removed and routed again incrementally. A round that changed
+no wire skips the router. The round then extracts and reports again. A round that improves
 neither figure ends the stage, and the best round's database and SPEF become ``eco.odb`` and
 ``eco.spef``. The hold target of 4 ps covers the 3.3 ps by which sign-off read the fast corner
 below the flow's own extraction in run r06. The detailed router works over the whole die in an
-ECO round too, so a round costs about as long as the first pass of the route stage.
+ECO round too, so a round that reroutes costs about as long as the first pass of the route
+stage. On the routed database of run r06, one round of swaps alone (40 cells) took setup from
+-10.61 to +3.22 ps on the extracted wires without rerouting.
 
 Global routing keeps 60% of M2 and 45% of M3 in reserve, and 20% above. With a flat 25% the
 router's markers after its first pass in run r04 lay on M2 and M3 for about three quarters,
