@@ -73,6 +73,38 @@ proc swap_to_lvt {target passes} {
   return $swapped
 }
 
+# LVT cells on the worst hold paths, launching register included, take their
+# RVT twin where setup keeps its floor. The capturing register is left, and
+# so are the wires.
+proc swap_to_rvt {target setup_floor passes} {
+  set swapped 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set paths [find_timing_paths -path_delay min -scenes fast -group_path_count 100 \
+      -endpoint_path_count 1 -slack_max $target]
+    set count 0
+    foreach path $paths {
+      foreach point [lrange [get_property $path points] 0 end-1] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port]} continue
+        set inst [$pin instance]
+        set cell [[$inst liberty_cell] name]
+        if {![regexp {^(.*)_ASAP7_75t_L$} $cell -> base] || [regexp {^(ICG|TAP|FILL|DECAP)} $base]} continue
+        set twin [get_lib_cells -quiet */${base}_ASAP7_75t_R]
+        if {![llength $twin]} continue
+        replace_cell $inst [lindex $twin 0]
+        if {[sta::worst_slack -max -scene slow] < $setup_floor} {
+          replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+          continue
+        }
+        incr count
+      }
+    }
+    incr swapped $count
+    if {!$count} break
+  }
+  return $swapped
+}
+
 # masters of one layout, the flavour left out
 proc layout_of {master} {
   return [regsub {_ASAP7_75t_[LR]$} $master {}]
@@ -131,6 +163,10 @@ set swapped [swap_to_lvt [expr {$setup_target + $eco_setup_margin}] 20]
 puts "eco round $round: $swapped cells swapped from RVT to LVT"
 if {[sta::worst_slack -max -scene slow] < $setup_target} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning
+}
+if {[sta::worst_slack -min -scene fast] < $hold_target} {
+  set swapped [swap_to_rvt $hold_target [expr {min($setup_target + $eco_setup_margin, [sta::worst_slack -max -scene slow])}] 20]
+  puts "eco round $round: $swapped cells swapped from LVT to RVT"
 }
 if {[sta::worst_slack -min -scene fast] < $hold_target} {
   repair_timing -hold -hold_margin $eco_hold_margin
