@@ -73,9 +73,10 @@ proc swap_to_lvt {target passes} {
   return $swapped
 }
 
-# LVT cells on the worst hold paths, launching register included, take their
-# RVT twin where setup keeps its floor. The capturing register is left, and
-# so are the wires.
+# LVT gates on the worst hold paths take their RVT twin where setup keeps its
+# floor, and the wires stay. Registers keep their flavour: in run r07 an RVT
+# scan flop put in for an LVT one read no wire delay on its output once
+# extracted again, and hold at its scan input fell from -2.8 to -17.6 ps.
 proc swap_to_rvt {target setup_floor passes} {
   set swapped 0
   for {set pass 0} {$pass < $passes} {incr pass} {
@@ -88,7 +89,7 @@ proc swap_to_rvt {target setup_floor passes} {
         if {[$pin is_top_level_port]} continue
         set inst [$pin instance]
         set cell [[$inst liberty_cell] name]
-        if {![regexp {^(.*)_ASAP7_75t_L$} $cell -> base] || [regexp {^(ICG|TAP|FILL|DECAP)} $base]} continue
+        if {![regexp {^(.*)_ASAP7_75t_L$} $cell -> base] || [regexp {^(ICG|SDF|DFF|TAP|FILL|DECAP)} $base]} continue
         set twin [get_lib_cells -quiet */${base}_ASAP7_75t_R]
         if {![llength $twin]} continue
         replace_cell $inst [lindex $twin 0]
