@@ -482,10 +482,14 @@ stage's 5 ps margin, since the func mode already times and repairs the scan inpu
 
 The ``eco`` stage (``flow/eco.sh`` around ``flow/eco.tcl``) starts from the routed database and
 its extracted SPEF. While setup at SS is below 0 ps or hold at FF below 4 ps, it runs a round in
-a session of its own. The SPEF is read at both corners over global-route estimates. Setup is
-mended first by giving RVT cells on the worst paths their LVT twin, which has the same layout,
-so the wires and their parasitics stay. Only if that falls short does ``repair_timing`` size and
-buffer (3 ps margin). Hold is repaired (8 ps margin) only while it misses its target. The
+a session of its own. The SPEF is read at both corners over global-route estimates. Hold is
+repaired first by ``repair_timing`` (8 ps margin), and only while it misses its target. Setup
+is then mended by giving RVT cells on the worst paths their LVT twin (3 ps margin), which has
+the same layout, so the wires and their parasitics stay, and a swap that would take hold below
+its floor is undone. The swaps leave the estimator's view of the swapped pins stale (EST-0104),
+so no resizer command follows them, and a setup miss that the swaps cannot close stays for the
+next round or the record. Registers keep their flavour: in run r07 an RVT scan flop swapped in
+for an LVT one read no wire delay on its output once extracted again. The
 unchanged cells are locked through detailed placement, and the wires of every net whose pins
 changed, moved or changed size are removed and routed again incrementally. A round that changed
 no wire skips the router. The round then extracts and reports again. A round that improves

@@ -46,59 +46,35 @@ proc snapshot {} {
 }
 
 # RVT cells on the worst setup paths take their LVT twin, pass by pass, until
-# the paths reach the target or hold no RVT cell. The wires stay, and so do
-# their extracted parasitics.
-proc swap_to_lvt {target passes} {
+# the paths reach the target or hold no RVT cell, and no swap may take hold
+# below its floor. The wires stay, and so do their extracted parasitics.
+proc swap_to_lvt {target hold_floor passes} {
   set swapped 0
   for {set pass 0} {$pass < $passes} {incr pass} {
-    set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 100 \
-      -endpoint_path_count 1 -slack_max $target]
-    set count 0
-    foreach path $paths {
+    # the cells first, since a swap retimes the design and frees the paths
+    # (reading a freed path crashed the session)
+    set cells {}
+    foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100 \
+        -endpoint_path_count 1 -slack_max $target] {
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
-        if {[$pin is_top_level_port]} continue
-        set inst [$pin instance]
-        set cell [[$inst liberty_cell] name]
-        if {![regexp {^(.*)_ASAP7_75t_R$} $cell -> base] || [regexp {^(ICG|SDF|DFF|TAP|FILL|DECAP)} $base]} continue
-        set twin [get_lib_cells -quiet */${base}_ASAP7_75t_L]
-        if {![llength $twin]} continue
-        replace_cell $inst [lindex $twin 0]
-        incr count
+        if {![$pin is_top_level_port]} {
+          lappend cells [$pin instance]
+        }
       }
     }
-    incr swapped $count
-    if {!$count} break
-  }
-  return $swapped
-}
-
-# LVT gates on the worst hold paths take their RVT twin where setup keeps its
-# floor, and the wires stay. Registers keep their flavour: in run r07 an RVT
-# scan flop put in for an LVT one read no wire delay on its output once
-# extracted again, and hold at its scan input fell from -2.8 to -17.6 ps.
-proc swap_to_rvt {target setup_floor passes} {
-  set swapped 0
-  for {set pass 0} {$pass < $passes} {incr pass} {
-    set paths [find_timing_paths -path_delay min -scenes fast -group_path_count 100 \
-      -endpoint_path_count 1 -slack_max $target]
     set count 0
-    foreach path $paths {
-      foreach point [lrange [get_property $path points] 0 end-1] {
-        set pin [get_property $point pin]
-        if {[$pin is_top_level_port]} continue
-        set inst [$pin instance]
-        set cell [[$inst liberty_cell] name]
-        if {![regexp {^(.*)_ASAP7_75t_L$} $cell -> base] || [regexp {^(ICG|SDF|DFF|TAP|FILL|DECAP)} $base]} continue
-        set twin [get_lib_cells -quiet */${base}_ASAP7_75t_R]
-        if {![llength $twin]} continue
-        replace_cell $inst [lindex $twin 0]
-        if {[sta::worst_slack -max -scene slow] < $setup_floor} {
-          replace_cell $inst [lindex [get_lib_cells */$cell] 0]
-          continue
-        }
-        incr count
+    foreach inst [lsort -unique $cells] {
+      set cell [[$inst liberty_cell] name]
+      if {![regexp {^(.*)_ASAP7_75t_R$} $cell -> base] || [regexp {^(ICG|SDF|DFF|TAP|FILL|DECAP)} $base]} continue
+      set twin [get_lib_cells -quiet */${base}_ASAP7_75t_L]
+      if {![llength $twin]} continue
+      replace_cell $inst [lindex $twin 0]
+      if {[sta::worst_slack -min -scene fast] < $hold_floor} {
+        replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+        continue
       }
+      incr count
     }
     incr swapped $count
     if {!$count} break
@@ -160,18 +136,14 @@ set count_before [llength [$block getInsts]]
 # falls short. Hold is repaired only while it misses the stage's target.
 set setup_target $::env(ECO_SETUP_TARGET)
 set hold_target $::env(ECO_HOLD_TARGET)
-set swapped [swap_to_lvt [expr {$setup_target + $eco_setup_margin}] 20]
-puts "eco round $round: $swapped cells swapped from RVT to LVT"
-if {[sta::worst_slack -max -scene slow] < $setup_target} {
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning
-}
-if {[sta::worst_slack -min -scene fast] < $hold_target} {
-  set swapped [swap_to_rvt $hold_target [expr {min($setup_target + $eco_setup_margin, [sta::worst_slack -max -scene slow])}] 20]
-  puts "eco round $round: $swapped cells swapped from LVT to RVT"
-}
+# Hold goes first, through the resizer. Setup then swaps flavours, which
+# leaves the estimator's view of the swapped pins stale (EST-0104 in run r07),
+# so no resizer command may follow the swaps.
 if {[sta::worst_slack -min -scene fast] < $hold_target} {
   repair_timing -hold -hold_margin $eco_hold_margin
 }
+set swapped [swap_to_lvt [expr {$setup_target + $eco_setup_margin}] [expr {min($hold_target, [sta::worst_slack -min -scene fast])}] 20]
+puts "eco round $round: $swapped cells swapped from RVT to LVT"
 
 # only new and resized cells move
 foreach inst [$block getInsts] {
