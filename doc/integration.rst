@@ -6,10 +6,11 @@ the traffic manager against its east edge. It is a flat hard block of 179.604 x 
 ASAP7, clocked by ``core_clk`` at 850 MHz, with eight SRAM macros inside. This document gives what
 the chip needs beyond the port behaviour of *Terryn-SPP interface*.
 
-The block is not signed off. Its figures come from run r06 (commit 75a149d, RTL c419d0e), whose
-sign-off failed only the slack check (see Open items). A closing run is in progress, and its
-figures will replace those given here. Figures whose source reads *clock_report on the r06
-database* were measured with ``scripts/clock_report.tcl`` on the final database and SPEF of r06,
+The block is not signed off. Its figures come from runs r06 (commit 75a149d) and r07 (flow at
+0893f0d and c263bce), both on the RTL of c419d0e with the same outline, pins, grid and clock
+tree, and each figure names its run. Sign-off of r07 failed the slack and electrical checks
+(see Open items). Figures whose source reads *clock_report on the r06 database* or *r07
+database* were measured with ``scripts/clock_report.tcl`` on that run's final database and SPEF,
 one corner per session.
 
 Outline and pins
@@ -110,7 +111,7 @@ Clock
 ``core_clk`` is the block's only clock root. In shift mode the chip's clock controller drives the
 100 MHz scan clock on the same pin, and the block has no clock multiplexer. The table gives the
 insertion delay from the pin to the clock pins of the 14,313 registers, with the SRAM clock pins
-apart. Source: clock_report on the r06 database.
+apart. Source: clock_report on the r07 database (``scripts/integration_figures.sh``).
 
 .. list-table::
    :header-rows: 1
@@ -122,35 +123,35 @@ apart. Source: clock_report on the r06 database.
      - SRAM clock pins (ps)
      - Ideal edge, earliest / latest (ps)
    * - SS, 0.63 V, 100 C
-     - 383.5 / 439.5
-     - 329.4
-     - 485.9
-     - 322.4 to 394.3
-     - 270.4 / 389.6
+     - 383.4 / 439.4
+     - 331.1
+     - 489.5
+     - 320.3 to 396.1
+     - 272.2 / 392.7
    * - TT, 0.70 V, 25 C
-     - 277.7 / 317.8
-     - 235.8
-     - 353.3
-     - 231.8 to 282.0
-     - 206.2 / 296.4
+     - 277.4 / 317.5
+     - 237.1
+     - 361.2
+     - 229.7 to 281.8
+     - 207.7 / 303.8
    * - FF, 0.77 V, 0 C
-     - 219.6 / 250.7
-     - 184.5
-     - 280.4
-     - 179.4 to 220.5
-     - 169.6 / 242.7
+     - 219.1 / 250.3
+     - 185.4
+     - 290.6
+     - 179.7 to 219.2
+     - 171.0 / 252.5
 
 All but the last column are taken under sign-off's conditions. The pin is driven by the constraints'
 ``BUFx2_ASAP7_75t_R``, every cell and wire carries the 5% early and late derate, and the wires are
-the extracted SPEF of r06. The earliest register comes from the early analysis and the latest from
-the late one. The midpoint of the two means (411.5 ps at SS, 297.8 ps at TT and 235.1 ps at FF)
+the extracted SPEF of r07. The earliest register comes from the early analysis and the latest from
+the late one. The midpoint of the two means (411.4 ps at SS, 297.5 ps at TT and 234.7 ps at FF)
 is the arrival from which the port budgets count, and the chip's tree should be balanced to it.
 
 The last column drops the driver and the derate, which is how the Liberty models of the hand-off
-views carry the tree. Their clock tree paths run from 268.1 to 389.6 ps at the slow corner and
-from 164.1 to 242.7 ps at the fast one, where the earliest pin is an SRAM clock pin. A chip flow
+views carry the tree. In r07 their clock tree paths run from 265.4 to 392.7 ps at the slow corner
+and from 164.9 to 252.5 ps at the fast one, where the earliest pin is an SRAM clock pin. A chip flow
 that adds its own driver at the pin should start from this column. The ``core_clk`` pin presents
-18.7 fF in the slow model and 19.2 fF in the fast one.
+18.7 fF in the slow model of r07.
 
 Reset
 -----
@@ -313,7 +314,7 @@ SRAMs as abstracts without layout. ASAP7 has one set of extraction rules, so the
 serves both corners.
 
 The models carry no derate and no clock uncertainty, so the chip applies its own. Their
-clock-to-output is up to 1.6 ps early at 4 fF on the longest output wires, because the model
+clock-to-output is up to 1.9 ps early (r07) at 4 fF on the longest output wires, because the model
 shifts only the driver's delay with the outside load. ``rst_n`` is modelled as a setup check
 against ``core_clk``, and its 800 ps bound free of clock latency is not carried. VDD and VSS
 appear in the models as plain pins without timing.
@@ -323,47 +324,42 @@ pins must equal the database's ports in name, direction, layer, edge and shape, 
 pins must equal the netlist's ports with their directions and bus widths. Each port's setup and
 hold figure in a model must agree within 0.01 ps with flat timing of the views' netlist, SPEF and
 func SDC at the same corner, which differs only by rounding, and each clock-to-output figure
-within 2 ps, which is the measured 1.6 ps with a quarter added. ``make views-check-faults``
+within 2 ps, which is the 1.6 ps measured on r06's views with a quarter added. r07's views read
+1.86 ps at most, on ``out_data[318]`` at the slow corner, and passed. ``make views-check-faults``
 shows the check failing on seven bad views, among them a LEF pin moved to another edge, a
 dropped Liberty pin and a setup figure shifted by 2 ps.
 
 Open items
 ----------
 
-Sign-off of r06 ended in ``SIGNOFF FAIL``, and its one failing check of the design is slack.
+Sign-off of r07 ended in ``SIGNOFF FAIL``, with slack open and the electrical check failed.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Corner
-     - Slack
-     - Endpoints
+     - Figure
+     - Where
    * - setup, func
      - SS
-     - -10.61 ps
-     - 5 of 29,574, the checksum mask of edit stage 9 into ``u_csum.u_partial_p10``
+     - -4.74 ps
+     - 6 of 29,574 endpoints, the checksum mask of edit stage 9 into ``u_csum.u_partial_p10``
    * - hold, func and shift
      - FF
-     - -9.08 ps
-     - ``in_empty[4]`` to ``u_ingress.beat_empty[4]``
-   * - hold, func and shift
-     - FF
-     - -1.08 ps
-     - ``scan_in[14]`` to the first flop of chain 14
-   * - hold, func and shift
-     - TT
-     - -1.46 ps
-     - ``in_empty[4]`` to ``u_ingress.beat_empty[4]``
+     - -2.81 ps
+     - the scan input of one flop of ``u_edit_control.u_edit_p10``, launched by
+       ``u_lookup.u_hop_bank0.u_rd_data.q[5]``
+   * - signal slew, func and shift
+     - SS
+     - 455 ps against 320 ps
+     - 59 pins of the ``scan_en`` tree
 
-The misses appear only on extracted wires, and the flow has no stage yet that repairs timing on
-the routed database. The hold misses assume input data that changes exactly at the mean clock
-arrival. A minimum delay outside the block of 9.1 ps on ``in_empty[4]`` and 1.1 ps on
-``scan_in[14]`` would cover them at FF. The flow's own shift check at the finish stage, which
-leaves ``scan_en`` free, reads hold at FF of -12.2 ps on ``in_empty[4]``, -4.1 ps on
-``scan_in[14]`` and -2.3 ps on ``scan_in[1]``.
+The input ports met hold in r07, which the misses of r06 at ``in_empty[4]`` and ``scan_in[14]``
+(-9.08 and -1.08 ps at FF) had not. The slew miss lies on ``scan_en``, which is static in
+functional operation, so it slows only the switch between shift and capture.
 
-The following were not checked in r06:
+The following were not checked in r06 or r07:
 
 - DRC ran on 98 of the 486 windows of the die, and the SRAMs entered DRC and LVS as their LEF
   pins.
