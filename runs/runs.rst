@@ -79,3 +79,13 @@ placed design with macros, taps and repair buffers.
      - 0 router markers
      - 24,971
      - :doc:`r06_second_full_pass`
+   * - r07
+     - c419d0e, ``TLV_MAX`` 4, scan reorder, ECO stage
+     - GDS and whole sign-off, from a clean clone
+     - -4.74 (extracted, sign-off)
+     - -0.014
+     - -2.81 at FF (sign-off)
+     - 0
+     - 0 router markers
+     - 24,552
+     - :doc:`r07_closure_pass`
