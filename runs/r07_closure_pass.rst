@@ -285,6 +285,7 @@ Not done, or left open
 - ``signoff run --release`` was not run, since the block is not signed off.
 - Idle power was not measured: the Verilator build of the final netlist hit the check's
   1,200 s time-out while the ECO round beside it used six cores, and the check failed, as a
-  check that cannot run must. r06 read 9.3% on the same RTL.
+  check that cannot run must. A second try with a 2,400 s limit and the cores free was still
+  building after 23 minutes and was stopped. r06 read 9.3% on the same RTL.
 - The ECO round on r07's route database was stopped at 40% of the router's first pass (818
   markers) to free the cores.
