@@ -2,12 +2,13 @@
 set -euo pipefail
 
 # ECO rounds on the routed database, each an openroad session of flow/eco.tcl.
-# A round runs while setup or hold misses its target on the extracted wires,
-# and the rounds stop at the first that improves neither. The best round's
-# database and SPEF become eco.odb and eco.spef.
+# The first round always runs, since the route stage reports no slew. Later
+# rounds run while setup or hold misses its target or a slew miss is left,
+# and stop at the first that improves nothing. The best round's database and
+# SPEF become eco.odb and eco.spef.
 flow_dir=${FLOW_DIR:?}
 report_dir=$flow_dir/reports
-rounds=${ECO_ROUNDS:-3}
+rounds=${ECO_ROUNDS:-2}
 setup_target=${ECO_SETUP_TARGET:-0}
 hold_target=${ECO_HOLD_TARGET:-4}
 
@@ -19,7 +20,7 @@ figure() {
 }
 
 met() {
-  awk -v s="$1" -v h="$2" -v st="$setup_target" -v ht="$hold_target" 'BEGIN {exit !(s >= st && h >= ht)}'
+  awk -v s="$1" -v h="$2" -v v="$3" -v st="$setup_target" -v ht="$hold_target" 'BEGIN {exit !(s >= st && h >= ht && v == 0)}'
 }
 
 # a round is better when the worse of its two shortfalls is smaller
@@ -33,22 +34,31 @@ best=route
 setup=$(figure "$report_dir/route.timing.rpt" setup_wns_ss)
 hold=$(figure "$report_dir/route.timing.rpt" hold_wns_ff)
 best_shortfall=$(shortfall "$setup" "$hold")
+best_slew=
+slew=
 summary=$report_dir/eco.rounds.rpt
-echo "round setup_wns_ss hold_wns_ff shortfall" > "$summary"
-echo "0 $setup $hold $best_shortfall" >> "$summary"
+echo "round setup_wns_ss hold_wns_ff shortfall max_slew_violations" > "$summary"
 
 for ((round = 1; round <= rounds; round++)); do
-  if met "$setup" "$hold"; then
+  if ((round > 1)) && met "$setup" "$hold" "$slew"; then
     break
   fi
   ECO_ROUND=$round ECO_INPUT=$best ECO_SETUP_TARGET=$setup_target ECO_HOLD_TARGET=$hold_target "$@" 2>&1 | tee "$flow_dir/logs/eco.round$round.log"
+  if ((round == 1)); then
+    best_slew=$(figure "$report_dir/eco.round1.before.timing.rpt" max_slew_violations)
+    echo "0 $setup $hold $best_shortfall $best_slew" >> "$summary"
+  fi
   setup=$(figure "$report_dir/eco.round$round.timing.rpt" setup_wns_ss)
   hold=$(figure "$report_dir/eco.round$round.timing.rpt" hold_wns_ff)
+  slew=$(figure "$report_dir/eco.round$round.timing.rpt" max_slew_violations)
   now=$(shortfall "$setup" "$hold")
-  echo "$round $setup $hold $now" >> "$summary"
-  if awk -v a="$now" -v b="$best_shortfall" 'BEGIN {exit !(a < b)}'; then
+  echo "$round $setup $hold $now $slew" >> "$summary"
+  # better: neither figure worse and one of them smaller
+  if awk -v a="$now" -v b="$best_shortfall" -v x="$slew" -v y="$best_slew" \
+      'BEGIN {exit !(a <= b && x <= y && (a < b || x < y))}'; then
     best=eco.round$round
     best_shortfall=$now
+    best_slew=$slew
   else
     echo "eco: round $round did not improve, the rounds stop"
     break

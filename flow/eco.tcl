@@ -27,7 +27,17 @@ proc extract_and_report {label} {
   foreach corner {slow fast} {
     read_spef -corner $corner $flow_dir/$label.spef
   }
+  report_round $label
+}
+
+# timing, and the slew misses that a round also mends
+proc report_round {label} {
+  global report_dir
   report_timing_summary $label
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/$label.electrical.rpt
+  set out [open $report_dir/$label.timing.rpt a]
+  puts $out "max_slew_violations [sta::max_slew_violation_count]"
+  close $out
 }
 
 # cells, masters and connections before a round
@@ -82,6 +92,84 @@ proc swap_to_lvt {target hold_floor passes} {
   return $swapped
 }
 
+# A cell whose load misses the slew limit takes the smallest stronger size of
+# its family that leaves a quarter of the limit to the rerouted wire, unless
+# that takes hold below its floor. In run r07 the scan_en delay buffer of the
+# shift stage (BUFx2 into 51 pins) was one of four such drivers.
+proc upsize_slew_drivers {hold_floor} {
+  sta::with_output_to_variable text {
+    report_check_types -max_slew -violators
+  }
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name limit]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $name]
+    }
+    if {[llength $pin] != 1} {
+      fail "slew miss on $name, a pin that the timer cannot find again"
+    }
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set inst [$driver instance]
+      dict set drivers [get_full_name $inst] [list $inst $net $limit]
+    }
+  }
+  set upsized 0
+  dict for {name entry} $drivers {
+    lassign $entry inst net limit
+    set master [get_property $inst ref_name]
+    if {![regexp {^(.*x)(p?[0-9]+(p[0-9]+)?)f?_ASAP7_75t_([LR])$} $master -> family drive - flavour]} {
+      fail "slew miss on [get_full_name $net], driven by $name ($master), a cell without sizes"
+    }
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    set worst [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
+    foreach cell [stronger_sizes $master $family [drive_strength $drive] $flavour] {
+      replace_cell $inst $cell
+      set worst [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
+      if {$worst <= 0.75 * $limit} break
+    }
+    if {[sta::worst_slack -min -scene fast] < $hold_floor} {
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      puts "eco: [get_full_name $net] keeps $name as $master, a stronger size takes hold below [format %.1f $hold_floor] ps"
+      continue
+    }
+    puts "eco: [get_full_name $net] driven by $name, $master to [get_property $inst ref_name], worst slew [format %.1f $worst] ps"
+    incr upsized
+  }
+  return $upsized
+}
+
+# sizes are written 2, p5 or 1p5
+proc drive_strength {size} {
+  return [string map {p .} [regsub {^p} $size 0p]]
+}
+
+# the family's larger sizes of one flavour, weakest first. A size that the
+# flow bars is taken only under a bar that holds the driver too (SDF*).
+proc stronger_sizes {master family drive flavour} {
+  global dont_use_cells
+  set sizes {}
+  foreach name [lsort -unique [lmap cell [get_lib_cells -quiet */${family}*_ASAP7_75t_$flavour] {get_property $cell name}]] {
+    if {![regexp "^[string map {. \\.} $family](p?\[0-9\]+(p\[0-9\]+)?)f?_ASAP7_75t_$flavour\$" $name -> size]} continue
+    set barred 0
+    foreach pattern $dont_use_cells {
+      if {[string match $pattern $name] && ![string match $pattern $master]} {
+        set barred 1
+      }
+    }
+    set strength [drive_strength $size]
+    if {!$barred && $strength > $drive} {
+      lappend sizes [list $strength [lindex [get_lib_cells */$name] 0]]
+    }
+  }
+  return [lmap entry [lsort -real -index 0 $sizes] {lindex $entry 1}]
+}
+
 # masters of one layout, the flavour left out
 proc layout_of {master} {
   return [regsub {_ASAP7_75t_[LR]$} $master {}]
@@ -126,8 +214,7 @@ estimate_parasitics -global_routing
 foreach corner {slow fast} {
   read_spef -corner $corner $flow_dir/$input.spef
 }
-report_timing_summary eco.round$round.before
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco.round$round.before.electrical.rpt
+report_round eco.round$round.before
 snapshot
 set count_before [llength [$block getInsts]]
 
@@ -136,12 +223,14 @@ set count_before [llength [$block getInsts]]
 # falls short. Hold is repaired only while it misses the stage's target.
 set setup_target $::env(ECO_SETUP_TARGET)
 set hold_target $::env(ECO_HOLD_TARGET)
-# Hold goes first, through the resizer. Setup then swaps flavours, which
-# leaves the estimator's view of the swapped pins stale (EST-0104 in run r07),
-# so no resizer command may follow the swaps.
+# Hold goes first, through the resizer. Slew drivers and setup then change
+# cells in place, which leaves the estimator's view of their pins stale
+# (EST-0104 in run r07), so no resizer command may follow.
 if {[sta::worst_slack -min -scene fast] < $hold_target} {
   repair_timing -hold -hold_margin $eco_hold_margin
 }
+set upsized [upsize_slew_drivers [expr {min($hold_target, [sta::worst_slack -min -scene fast])}]]
+puts "eco round $round: $upsized slew drivers upsized"
 set swapped [swap_to_lvt [expr {$setup_target + $eco_setup_margin}] [expr {min($hold_target, [sta::worst_slack -min -scene fast])}] 20]
 puts "eco round $round: $swapped cells swapped from RVT to LVT"
 
@@ -196,7 +285,6 @@ if {[llength $nets]} {
 # the database is written ahead of extraction, which drops the router's patches
 write_db $flow_dir/eco.round$round.odb.new
 extract_and_report eco.round$round
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco.round$round.electrical.rpt
 set out [open $report_dir/eco.round$round.changes.rpt w]
 puts $out "cells_added $added"
 puts $out "cells_resized $resized"
