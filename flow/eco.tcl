@@ -96,7 +96,7 @@ proc swap_to_lvt {target hold_floor passes} {
 # its family that leaves a quarter of the limit to the rerouted wire, unless
 # that takes hold below its floor. In run r07 the scan_en delay buffer of the
 # shift stage (BUFx2 into 51 pins) was one of four such drivers.
-proc upsize_slew_drivers {hold_floor} {
+proc upsize_slew_drivers {hold_floor reroute} {
   sta::with_output_to_variable text {
     report_check_types -max_slew -violators
   }
@@ -128,7 +128,16 @@ proc upsize_slew_drivers {hold_floor} {
     }
     set loads [get_pins -of_objects $net -filter "direction==input"]
     set worst [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
-    foreach cell [stronger_sizes $master $family [drive_strength $drive] $flavour] {
+    if {$reroute} {
+      set sizes [stronger_sizes $master $family [drive_strength $drive] $flavour]
+    } else {
+      set sizes [get_lib_cells -quiet */[regsub {_R$} $master _L]]
+      if {$flavour ne "R" || ![llength $sizes]} {
+        puts "eco: slew miss on [get_full_name $net], driven by $name ($master), needs a new size and so a reroute"
+        continue
+      }
+    }
+    foreach cell [lrange $sizes 0 end] {
       replace_cell $inst $cell
       set worst [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
       if {$worst <= 0.75 * $limit} break
@@ -208,6 +217,14 @@ set eco_setup_margin 3
 set eco_hold_margin 8
 set route_passes 24
 
+# Rerouting rounds are off unless ECO_REROUTE is 1. In run r08 the detailed
+# router took a round's 108 changed nets over the whole die, kept 1,657
+# markers (M1 and M2 spacing) after its second pass and stopped in its third
+# with DRT-1231 on an untouched scan enable pin, 92 minutes in. Without it a
+# round changes flavours only: setup swaps, and slew drivers take their LVT
+# twin.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "1"}]
+
 # repair on the extracted wires; changed nets fall back to global routes
 global_route -start_incremental
 estimate_parasitics -global_routing
@@ -226,10 +243,10 @@ set hold_target $::env(ECO_HOLD_TARGET)
 # Hold goes first, through the resizer. Slew drivers and setup then change
 # cells in place, which leaves the estimator's view of their pins stale
 # (EST-0104 in run r07), so no resizer command may follow.
-if {[sta::worst_slack -min -scene fast] < $hold_target} {
+if {$reroute && [sta::worst_slack -min -scene fast] < $hold_target} {
   repair_timing -hold -hold_margin $eco_hold_margin
 }
-set upsized [upsize_slew_drivers [expr {min($hold_target, [sta::worst_slack -min -scene fast])}]]
+set upsized [upsize_slew_drivers [expr {min($hold_target, [sta::worst_slack -min -scene fast])}] $reroute]
 puts "eco round $round: $upsized slew drivers upsized"
 set swapped [swap_to_lvt [expr {$setup_target + $eco_setup_margin}] [expr {min($hold_target, [sta::worst_slack -min -scene fast])}] 20]
 puts "eco round $round: $swapped cells swapped from RVT to LVT"
@@ -254,6 +271,9 @@ if {[catch {check_placement -verbose} message]} {
 
 # wires of the touched nets go, and the router lays them again
 set nets [touched_nets]
+if {!$reroute && [llength $nets]} {
+  fail "eco round $round: [llength $nets] nets changed in a round without rerouting"
+}
 set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
