@@ -42,13 +42,17 @@ proc report_round {label} {
 
 # cells, masters and connections before a round
 proc snapshot {} {
-  global block placement connections
+  global block placement connections wired
   array unset placement
   array unset connections
+  array unset wired
   foreach inst [$block getInsts] {
     set placement([$inst getName]) [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
   }
   foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set wired([$net getName]) 1
+    }
     set connections([$net getName]) [lsort [lmap iterm [$net getITerms] {
       list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
     }]]
@@ -179,6 +183,41 @@ proc stronger_sizes {master family drive flavour} {
   return [lmap entry [lsort -real -index 0 $sizes] {lindex $entry 1}]
 }
 
+# Hold by flavour: LVT cells on the worst hold paths, the launching register
+# included and the capturing one left out, take their RVT twin, pass by pass,
+# and no swap may take setup below its floor.
+proc swap_to_rvt {target setup_floor passes} {
+  set swapped 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set cells {}
+    foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100 \
+        -endpoint_path_count 1 -slack_max $target] {
+      foreach point [lrange [get_property $path points] 0 end-1] {
+        set pin [get_property $point pin]
+        if {![$pin is_top_level_port]} {
+          lappend cells [$pin instance]
+        }
+      }
+    }
+    set count 0
+    foreach inst [lsort -unique $cells] {
+      set cell [[$inst liberty_cell] name]
+      if {![regexp {^(.*)_ASAP7_75t_L$} $cell -> base] || [regexp {^(ICG|TAP|FILL|DECAP)} $base]} continue
+      set twin [get_lib_cells -quiet */${base}_ASAP7_75t_R]
+      if {![llength $twin]} continue
+      replace_cell $inst [lindex $twin 0]
+      if {[sta::worst_slack -max -scene slow] < $setup_floor} {
+        replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+        continue
+      }
+      incr count
+    }
+    incr swapped $count
+    if {!$count} break
+  }
+  return $swapped
+}
+
 # masters of one layout, the flavour left out
 proc layout_of {master} {
   return [regsub {_ASAP7_75t_[LR]$} $master {}]
@@ -221,13 +260,17 @@ set route_passes 24
 # router took a round's 108 changed nets over the whole die, kept 1,657
 # markers (M1 and M2 spacing) after its second pass and stopped in its third
 # with DRT-1231 on an untouched scan enable pin, 92 minutes in. Without it a
-# round changes flavours only: setup swaps, and slew drivers take their LVT
-# twin.
+# round changes flavours only: hold and setup swaps, and slew drivers take
+# their LVT twin.
 set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "1"}]
 
-# repair on the extracted wires; changed nets fall back to global routes
-global_route -start_incremental
-estimate_parasitics -global_routing
+# Repair on the extracted wires. Only a rerouting round opens the global
+# router's incremental mode: its end removed the detailed wires of every net
+# on a swapped cell in run r08 (85 nets), which read as faster paths.
+if {$reroute} {
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+}
 foreach corner {slow fast} {
   read_spef -corner $corner $flow_dir/$input.spef
 }
@@ -246,6 +289,8 @@ set hold_target $::env(ECO_HOLD_TARGET)
 if {$reroute && [sta::worst_slack -min -scene fast] < $hold_target} {
   repair_timing -hold -hold_margin $eco_hold_margin
 }
+set slowed [swap_to_rvt $hold_target [expr {min($setup_target, [sta::worst_slack -max -scene slow])}] 20]
+puts "eco round $round: $slowed cells swapped from LVT to RVT"
 set upsized [upsize_slew_drivers [expr {min($hold_target, [sta::worst_slack -min -scene fast])}] $reroute]
 puts "eco round $round: $upsized slew drivers upsized"
 set swapped [swap_to_lvt [expr {$setup_target + $eco_setup_margin}] [expr {min($hold_target, [sta::worst_slack -min -scene fast])}] 20]
@@ -288,7 +333,9 @@ foreach net $nets {
   }
 }
 puts "eco round $round: $added cells added, $resized resized, wires of [llength $nets] nets removed"
-global_route -end_incremental -congestion_report_file $report_dir/eco.round$round.congestion.rpt
+if {$reroute} {
+  global_route -end_incremental -congestion_report_file $report_dir/eco.round$round.congestion.rpt
+}
 global_connect
 check_supply_pins
 
@@ -300,6 +347,17 @@ if {[llength $nets]} {
   if {$violations > 0} {
     fail "eco round $round: $violations DRC violations, see $report_dir/eco.round$round.drc.rpt"
   }
+}
+
+# every net that had a wire keeps one
+set lost {}
+foreach net [$block getNets] {
+  if {[info exists wired([$net getName])] && [$net getWire] eq "NULL"} {
+    lappend lost [$net getName]
+  }
+}
+if {[llength $lost]} {
+  fail "eco round $round: [llength $lost] nets lost their wires, [lrange $lost 0 4]"
 }
 
 # the database is written ahead of extraction, which drops the router's patches
