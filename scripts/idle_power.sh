@@ -29,9 +29,10 @@ case "$fault" in
   *) fail "unknown IDLE_POWER_FAULT $fault" ;;
 esac
 
-# the whole check runs against one deadline
+# The whole check runs against one deadline. The C++ build of the final
+# netlist alone took over 20 minutes on 4 threads in run r08.
 started=$SECONDS
-deadline=$((started + ${IDLE_POWER_TIMEOUT:-1200}))
+deadline=$((started + ${IDLE_POWER_TIMEOUT:-3000}))
 run_step() {
   local step=$1 log=$2 status=0 left=$((deadline - SECONDS))
   shift 2
