@@ -158,3 +158,17 @@ it. Bench runs are named by their ``+test`` plusarg.
        a delay buffer at its root.
      - ``reports/cts.scan_order.rpt`` and ``reports/finish.hold_buffers.rpt``; run r07 (4,586
        hold buffers at the cts stage, 1,174 of them on scan inputs)
+   * - P8
+     - The delay buffer that P7 puts at the ``scan_en`` root is a ``BUFx2``, and it drives the
+       whole tree below the port buffer (51 pins, four ``BUFx24`` repeaters among them). Sign-off
+       read 455 ps of slew there at SS in run r07, against 320 ps, and three long logic nets
+       read 322 to 362 ps. No slew repair runs after the shift session, and the func mode holds
+       ``scan_en`` constant.
+     - serious
+     - Open. A rerouting ECO round gives each driver of a slew miss the smallest stronger size
+       of its family that leaves a quarter of the limit, which cleared all 59 in the timer on
+       r07's database, but its router did not complete in run r08. The default round gives an
+       RVT driver its LVT twin only. The delay buffer itself stays in the shift session until
+       the back end is run again from scan.
+     - sign-off ``electrical`` (59 pins over at SS in run r07); ``reports/eco.round1.electrical.rpt``
+       of the ECO stage

@@ -481,24 +481,50 @@ the repair margin, and repair then takes only what remains. The shift repair use
 stage's 5 ps margin, since the func mode already times and repairs the scan inputs.
 
 The ``eco`` stage (``flow/eco.sh`` around ``flow/eco.tcl``) starts from the routed database and
-its extracted SPEF. While setup at SS is below 0 ps or hold at FF below 4 ps, it runs a round in
-a session of its own. The SPEF is read at both corners over global-route estimates. Hold is
-repaired first by ``repair_timing`` (8 ps margin), and only while it misses its target. Setup
-is then mended by giving RVT cells on the worst paths their LVT twin (3 ps margin), which has
-the same layout, so the wires and their parasitics stay, and a swap that would take hold below
-its floor is undone. The swaps leave the estimator's view of the swapped pins stale (EST-0104),
-so no resizer command follows them, and a setup miss that the swaps cannot close stays for the
-next round or the record. Registers keep their flavour: in run r07 an RVT scan flop swapped in
-for an LVT one read no wire delay on its output once extracted again. The
-unchanged cells are locked through detailed placement, and the wires of every net whose pins
-changed, moved or changed size are removed and routed again incrementally. A round that changed
-no wire skips the router. The round then extracts and reports again. A round that improves
-neither figure ends the stage, and the best round's database and SPEF become ``eco.odb`` and
-``eco.spef``. The hold target of 4 ps covers the 3.3 ps by which sign-off read the fast corner
-below the flow's own extraction in run r06. The detailed router works over the whole die in an
-ECO round too, so a round that reroutes costs about as long as the first pass of the route
-stage. On the routed database of run r06, one round of swaps alone (40 cells) took setup from
--10.61 to +3.22 ps on the extracted wires without rerouting.
+its extracted SPEF. Its first round always runs, because the route stage reports no slew, and a
+second round runs while setup at SS is below 0 ps, hold at FF below 4 ps or a slew miss is
+left. Each round is an OpenROAD session of its own, in which the SPEF is read at both corners.
+By default a round changes no wire, since the kit's LVT and RVT layouts of a cell differ only in
+the threshold-voltage layers. LVT cells on the paths that miss the 4 ps hold target, the
+launching register included and the capturing one left out, take their RVT twin while the worst
+setup keeps its floor. The RVT driver of a slew miss takes its LVT twin. Setup is then mended by
+giving RVT logic cells on the worst paths their LVT twin (3 ps margin) while hold keeps its
+floor. Setup swaps leave registers alone, because a faster register also shortens the hold of
+its scan path, which has no logic. The round then extracts and reports again, and it fails if
+any net that had a wire has none. A round counts as better when neither the timing shortfall
+nor the slew count rises and one of them falls, the rounds end at the first that is not, and
+the best round's database and SPEF become ``eco.odb`` and ``eco.spef``.
+
+A flavour-only round must not open the global router's incremental mode. In run r08 it did,
+and the end of that mode removed the detailed wires of all 85 nets on swapped cells. The
+round's timing then read faster paths (setup +3.40 ps), and once a register was swapped, a hold
+path with no wire at all (-17.62 ps). The same reading in run r07 had been taken for a fault of
+the swapped register. On r07's routed database, in a session without that mode, the launching
+register of r07's hold miss swapped to RVT read +7.06 ps on that path after extraction, with
+its 4.65 ps of wire. The wire check of the round was seen to fail on that case.
+
+With ``ECO_REROUTE=1`` a round also repairs hold by ``repair_timing`` (8 ps margin) while hold
+misses its target, and gives every driver of a slew miss the smallest stronger size of its
+family that leaves a quarter of the limit for the rerouted wire, unless that takes hold below
+its floor. The unchanged cells are then locked through detailed placement, and the wires of
+every net whose pins changed, moved or changed size are removed and routed again inside the
+global router's incremental mode. The hold target of 4 ps covers the 3.3 ps by which sign-off
+read the fast corner below the flow's own extraction in run r06. Upsizing and swaps leave the
+estimator's view of the changed pins stale (EST-0104), so no resizer command follows them.
+Rerouting is not the default because it did not complete in run r08. There a round added 48
+hold buffers, upsized four slew drivers and removed the wires of 108 nets. The detailed router
+then worked over the whole die, ended its first pass with 2,248 markers and its second with
+1,657 (M1 and M2 spacing), and stopped in its third with DRT-1231 on the scan enable pin of a
+flop whose net the round had not changed, 92 minutes in.
+
+The slew misses of run r07 had two causes. The shift session of the cts stage puts one
+``BUFx2`` after the ``scan_en`` port buffer, sized for delay, and it drove 51 pins (four
+``BUFx24`` repeaters among them) at 455 ps. Three logic and flop drivers on long nets read 322
+to 362 ps. On r07's routed database the rerouting round's upsizing took the misses from 59 to 0
+in the timer (``BUFx2`` to ``BUFx5``, ``SDFHx1`` to ``SDFHx2``, ``AND2x2`` to ``AND2x4`` and
+``INVx1`` to ``INVx2``) without moving setup or hold, before the router stopped. A stronger delay
+buffer in the shift session would avoid the first cause at its source, but a change there reruns
+every stage from scan, so it is left to the next full run.
 
 Global routing keeps 60% of M2 and 45% of M3 in reserve, and 20% above. With a flat 25% the
 router's markers after its first pass in run r04 lay on M2 and M3 for about three quarters,

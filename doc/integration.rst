@@ -6,12 +6,15 @@ the traffic manager against its east edge. It is a flat hard block of 179.604 x 
 ASAP7, clocked by ``core_clk`` at 850 MHz, with eight SRAM macros inside. This document gives what
 the chip needs beyond the port behaviour of *Terryn-SPP interface*.
 
-The block is not signed off. Its figures come from runs r06 (commit 75a149d) and r07 (flow at
-0893f0d and c263bce), both on the RTL of c419d0e with the same outline, pins, grid and clock
-tree, and each figure names its run. Sign-off of r07 failed the slack and electrical checks
-(see Open items). Figures whose source reads *clock_report on the r06 database* or *r07
-database* were measured with ``scripts/clock_report.tcl`` on that run's final database and SPEF,
-one corner per session.
+The block is not signed off. Its figures come from runs r06 (commit 75a149d), r07 (flow at
+0893f0d and c263bce) and r08 (flow at 5e67c49), all on the RTL of c419d0e with the same
+outline, pins, grid and clock tree. Run r08 took r07's routed database through the ECO stage,
+which changed the threshold flavour of 33 cells and no wire. Sign-off read the same mean clock
+arrival in both (411.4 ps at SS, 234.7 ps at FF), so r07's clock figures stand for r08.
+Each figure names its run. Sign-off of r08 passed every check but the electrical one (see Open
+items). Figures whose source reads *clock_report on the r06 database* or *r07 database* were
+measured with ``scripts/clock_report.tcl`` on that run's final database and SPEF, one corner
+per session.
 
 Outline and pins
 ----------------
@@ -314,7 +317,7 @@ SRAMs as abstracts without layout. ASAP7 has one set of extraction rules, so the
 serves both corners.
 
 The models carry no derate and no clock uncertainty, so the chip applies its own. Their
-clock-to-output is up to 1.9 ps early (r07) at 4 fF on the longest output wires, because the model
+clock-to-output is up to 1.9 ps early (r07 and r08) at 4 fF on the longest output wires, because the model
 shifts only the driver's delay with the outside load. ``rst_n`` is modelled as a setup check
 against ``core_clk``, and its 800 ps bound free of clock latency is not carried. VDD and VSS
 appear in the models as plain pins without timing.
@@ -324,15 +327,17 @@ pins must equal the database's ports in name, direction, layer, edge and shape, 
 pins must equal the netlist's ports with their directions and bus widths. Each port's setup and
 hold figure in a model must agree within 0.01 ps with flat timing of the views' netlist, SPEF and
 func SDC at the same corner, which differs only by rounding, and each clock-to-output figure
-within 2 ps, which is the 1.6 ps measured on r06's views with a quarter added. r07's views read
-1.86 ps at most, on ``out_data[318]`` at the slow corner, and passed. ``make views-check-faults``
+within 2 ps, which is the 1.6 ps measured on r06's views with a quarter added. r07's and r08's views
+read 1.86 ps at most, on ``out_data[318]`` at the slow corner (1.65 ps at the fast corner in
+r08), and passed. ``make views-check-faults``
 shows the check failing on seven bad views, among them a LEF pin moved to another edge, a
 dropped Liberty pin and a setup figure shifted by 2 ps.
 
 Open items
 ----------
 
-Sign-off of r07 ended in ``SIGNOFF FAIL``, with slack open and the electrical check failed.
+Sign-off of r08 ended in ``SIGNOFF OPEN``, with the electrical check open. Setup and hold
+pass at every corner (+3.29 ps at SS, +4.44 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -341,25 +346,18 @@ Sign-off of r07 ended in ``SIGNOFF FAIL``, with slack open and the electrical ch
      - Corner
      - Figure
      - Where
-   * - setup, func
-     - SS
-     - -4.74 ps
-     - 6 of 29,574 endpoints, the checksum mask of edit stage 9 into ``u_csum.u_partial_p10``
-   * - hold, func and shift
-     - FF
-     - -2.81 ps
-     - the scan input of one flop of ``u_edit_control.u_edit_p10``, launched by
-       ``u_lookup.u_hop_bank0.u_rd_data.q[5]``
    * - signal slew, func and shift
      - SS
-     - 455 ps against 320 ps
-     - 59 pins of the ``scan_en`` tree
+     - 373 ps against 320 ps
+     - 52 pins behind the ``scan_en`` delay buffer and 3 on the net of the scan flop
+       ``u_edit_control.u_edit_p10.g_lane[7].lane_q[7]``
 
-The input ports met hold in r07, which the misses of r06 at ``in_empty[4]`` and ``scan_in[14]``
-(-9.08 and -1.08 ps at FF) had not. The slew miss lies on ``scan_en``, which is static in
-functional operation, so it slows only the switch between shift and capture.
+The slew miss behind the delay buffer lies on ``scan_en``, which is static in functional
+operation, so it slows only the switch between shift and capture. The input ports met hold in
+r07 and r08, which the misses of r06 at ``in_empty[4]`` and ``scan_in[14]`` (-9.08 and -1.08 ps
+at FF) had not.
 
-The following were not checked in r06 or r07:
+The following were not checked in r06, r07 or r08:
 
 - DRC ran on 98 of the 486 windows of the die, and the SRAMs entered DRC and LVS as their LEF
   pins.

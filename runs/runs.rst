@@ -89,3 +89,13 @@ placed design with macros, taps and repair buffers.
      - 0 router markers
      - 24,552
      - :doc:`r07_closure_pass`
+   * - r08
+     - c419d0e, ``TLV_MAX`` 4, r07's routed database, flavour-only ECO
+     - ECO, GDS and whole sign-off, in a clean clone with r07's stages reused
+     - +3.29 (extracted, sign-off)
+     - 0
+     - +4.44 at FF (sign-off)
+     - 0
+     - 0 router markers
+     - 24,552
+     - :doc:`r08_eco_closure`

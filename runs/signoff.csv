@@ -11,11 +11,11 @@ terryn_spp,core_area_um2,46096.2
 terryn_spp,die_area_um2,48008.1
 terryn_spp,excepted_endpoints,8
 terryn_spp,exceptions,8
-terryn_spp,hold_slack_ns,-0.002814
+terryn_spp,hold_slack_ns,0.004438
 terryn_spp,max_delays_ns,0.8
 terryn_spp,period_ns,1.176
-terryn_spp,power_mw,56.0516
-terryn_spp,setup_slack_ns,-0.004735
+terryn_spp,power_mw,56.0517
+terryn_spp,setup_slack_ns,0.00329
 terryn_spp,synth_cells,68689
 terryn_spp,timed_endpoints,58958
 terryn_spp,wire_length_um,869396
