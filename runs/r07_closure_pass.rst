@@ -113,6 +113,11 @@ its output. The round improved neither figure together, so ``flow/eco.sh`` kept 
 database, and finish, the views and sign-off were built from it. Registers now keep their
 flavour in the ECO.
 
+Run r08 later found the cause. The round ran inside the global router's incremental mode, whose
+end removed the detailed wires of every net on a swapped cell, so the -17.62 ps was a net with
+no wire, and the swap figures above (+3.22 and +3.33 ps) were read on such databases. See
+:doc:`r08_eco_closure`.
+
 The session also showed that ``repair_timing`` fails with EST-0104 ("inconsistent parasitics
 state") after ``replace_cell``, and that a path object read after a timing update crashes the
 session. The stage now repairs hold first with ``repair_timing`` and swaps setup afterwards,
