@@ -8,21 +8,22 @@ outer lengths and checksums true, and sends the packet to the traffic manager at
 of 14 cycles. Configuration packets from the CPU port write and read its tables in band. It is one
 flat block on ASAP7 with RVT and LVT cells only (no SLVT), at 850 MHz, with eight SRAM macros.
 
-<img src="runs/r07_layout.png" width="240" alt="routed design, run r07">
+<img src="runs/r08_layout.png" width="240" alt="routed design, run r08">
 
-The design is **not signed off**. Run r07 took the full design from a clean clone through every
-stage to the GDS, the hand-off views and a whole `signoff run`, whose verdict was `SIGNOFF FAIL`
-with 25 checks passed. Two checks miss, both listed in `signoff/pending`:
+The design is **not signed off**. Run r08, a `make signoff` at commit 5e67c49 in a fresh clone,
+ended in `SIGNOFF OPEN` with 26 checks passed and one open, listed in `signoff/pending`:
 
-- slack: setup -4.74 ps at SS on 6 of 29,574 endpoints (the checksum mask of edit stage 9 into
-  `u_csum.u_partial_p10`), and hold -2.81 ps at FF on one scan input;
-- electrical: signal slew of 455 ps against 320 ps at SS on 59 pins of the `scan_en` tree, which
-  the delay buffer that r07 added at its root drives.
+- electrical: signal slew of 373 ps against 320 ps at SS on 55 pins. 52 of them sit behind the
+  `scan_en` delay buffer that the shift session of the clock tree stage puts after the port
+  buffer (one `BUFx2` into 51 pins), and 3 on the net of one scan flop. Both drivers need a
+  stronger size, and so new wires, and the ECO stage's rerouting round did not complete in r08.
 
-The ECO stage's flavour swaps took setup to +3.33 ps on r07's extracted wires without rerouting,
-but its hold repair needs a rerouting round that r07 did not complete, so the routed database
-went to sign-off. The project's own checks are listed below. The release of the block has not
-been run, since it is not signed off.
+Setup and hold pass at every corner and in both modes: +3.29 ps at SS and +4.44 ps at FF on
+extracted wires, after the ECO stage swapped 33 cells between their LVT and RVT twins on r07's
+routed database. The run reused r07's stages up to route through the content stamps, since
+their inputs had not changed. The project's own checks passed on the final netlist and database,
+idle power on a second try with a longer deadline (see the table). `signoff run --release` was
+run after it and failed on the open slew check (see Release 1.0).
 
 The RTL is frozen at c419d0e: 68,697 synthesized cells, 9,261 um2 of cells and 21,653 um2 with
 the macros. The outline is fixed at the figures of that freeze. Later RTL changes need a reason
@@ -30,32 +31,32 @@ from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from run r07 (`runs/r07_closure_pass.rst`): RTL c419d0e, flow at c263bce for the
-ECO stage onwards and at 0893f0d before it. Timing is sign-off's, on extracted wires.
+Figures come from run r08 (`runs/r08_eco_closure.rst`): RTL c419d0e, flow at 5e67c49 (stages up
+to route unchanged since c263bce and built in r07). Timing is sign-off's, on extracted wires.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| core_clk | 1.176 ns (850 MHz) at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | setup -4.74 ps at SS on 6 of 29,574 endpoints | sign-off, r07, open |
-| hold | 8 ps uncertainty, every corner | -2.81 ps at FF on 1 scan input, func and shift; TT passes | sign-off, r07, open |
-| scan_clk | 100 MHz, shift mode | setup passes, hold as func; 16 chains of 894 or 895 flops; shift simulation passes through every chain of the final netlist | sign-off and `scripts/scan_shift.sh`, r07 |
-| Port budgets | 470 ps in, 590 ps out, from the mean clock arrival | port registers within 32.9 ps of the mean (limit 58.8) | sign-off, r07 |
-| Clock slew | 60 ps at TT | 46.7 ps | sign-off, r07 |
-| Signal slew | Liberty's 320 ps | 455 ps at SS on 59 `scan_en` pins; TT and FF pass | sign-off, r07, open |
-| Latency | at most 15 cycles | 14 cycles | sign-off goals, r07 |
-| Throughput | a packet every second cycle | 500 packets per 1,000 cycles | sign-off goals, r07 |
-| Die area | at most 48,100 um2 | 48,008 um2 (179.604 x 267.30 um) | sign-off goals, r07 |
+| core_clk | 1.176 ns (850 MHz) at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | setup +3.29 ps at SS; +331 ps at TT, +492 ps at FF | sign-off, r08 |
+| hold | 8 ps uncertainty, every corner | +4.44 ps at FF, +10.3 ps at TT, +19.1 ps at SS, func and shift | sign-off, r08 |
+| scan_clk | 100 MHz, shift mode | setup +280 ps at SS, hold as func; 16 chains of 894 or 895 flops; shift simulation passes through every chain of the final netlist | sign-off and `scripts/scan_shift.sh`, r08 |
+| Port budgets | 470 ps in, 590 ps out, from the mean clock arrival | port registers within 32.9 ps of the mean (limit 58.8) | sign-off, r08 |
+| Clock slew | 60 ps at TT | 46.7 ps | sign-off, r08 |
+| Signal slew | Liberty's 320 ps | 373 ps at SS on 55 pins (52 behind the `scan_en` delay buffer); TT and FF pass | sign-off, r08, open |
+| Latency | at most 15 cycles | 14 cycles | sign-off goals, r08 |
+| Throughput | a packet every second cycle | 500 packets per 1,000 cycles | sign-off goals, r08 |
+| Die area | at most 48,100 um2 | 48,008 um2 (179.604 x 267.30 um) | sign-off goals, r08 |
 | Size | about 50,000 cells | 68,697 synthesized cells at `TLV_MAX` 4, 21,653 um2 with the macros | r07 |
-| Outline | 1.5:1, 48% starting utilization | 175.284 x 262.98 um core, 1.500, 47.78%; 53% after routing | r07 |
-| Edges | ingress west, egress east, reset and test north | pass | `scripts/check_floorplan.py`, r07 |
-| Layers | signals M2 to M7, M8 and M9 power | detailed route clean, 869,396 um of wire | sign-off routing, r07 |
-| DRC and LVS | the kit's deck | DRC passes on the windows that sign-off drew; LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-off, r07 |
-| SLVT | none in any netlist or database | 0 in every netlist and database, the ECO's included | `scripts/count_slvt.py`, r07 |
-| Power | workload window | 56.1 mW, 21.7 mW of it in the macros | sign-off, r07 |
-| Static IR drop | at most 3% per rail | 1.15% (8.06 mV) on VDD, 0.74% on VSS | sign-off, r07 |
-| Idle power | standard cells at most 15% of the workload's | not measured: the Verilator build of the final netlist timed out at 1,200 s (the check fails); r06 read 9.3% | `scripts/idle_power.sh`, r07 |
-| Hand-off views | pins, ports and port timing agree with the database | pass: 1,105 LEF pins as the database's, Liberty pins as the netlist's, setup and hold within 0.001 ps of flat timing, clock to output within 1.86 ps (limit 2) | `scripts/check_views.py`, r07 |
-| Bench coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, in CI |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off mutants |
+| Outline | 1.5:1, 48% starting utilization | 175.284 x 262.98 um core, 1.500, 47.78%; 53% after routing | r08 |
+| Edges | ingress west, egress east, reset and test north | pass | `scripts/check_floorplan.py`, r08 |
+| Layers | signals M2 to M7, M8 and M9 power | detailed route clean, 0 of 80,576 nets open, 869,396 um of wire | sign-off routing, r08 |
+| DRC and LVS | the kit's deck | DRC passes on the windows that sign-off drew; LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-off, r08 |
+| SLVT | none in any netlist or database | 0 in every netlist and database, the ECO's included | `scripts/count_slvt.py`, r08 |
+| Power | workload window | 56.1 mW, 21.7 mW of it in the macros | sign-off, r08 |
+| Static IR drop | at most 3% per rail | 1.15% (8.06 mV) on VDD, 0.74% on VSS | sign-off, r08 |
+| Idle power | standard cells at most 15% of the workload's | 9.48% (standard cells 2.59 mW idle against 27.30 mW busy); measured after the sign-off run at a935f0e, beside the release run, since at 5e67c49 the check's 1,200 s deadline ran out in the Verilator build | `scripts/idle_power.sh`, r08 |
+| Hand-off views | pins, ports and port timing agree with the database | pass: 1,105 LEF pins as the database's, Liberty pins as the netlist's, setup and hold within 0.001 ps of flat timing, clock to output within 1.86 ps (limit 2); the bad views fail | `scripts/check_views.py`, r08 |
+| Bench coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, r08 and CI |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off mutants, r08 |
 
 The design is flat, so its sign-off timing is its flat timing.
 
@@ -92,7 +93,9 @@ project's own checks on the final netlist and database (scan shift, four-state r
 SLVT count of every netlist and database, the ECO's included, floorplan and utilization, the
 views check and its bad views, idle power against the sustained workload). On this 15-core
 machine r07 took about 5 hours for it, 165 minutes of which in the route stage (the detailed
-router needs 37 GB). `make flow-check` and `make flow-faults` run the project's own checks on
+router needs 37 GB). The ECO stage took 13 minutes in r08 with its default flavour-only rounds;
+`ECO_REROUTE=1 make eco` allows rerouting rounds, which have not completed on this design.
+`make flow-check` and `make flow-faults` run the project's own checks on
 the placed database and show them failing on bad inputs. `make cases` regenerates the test
 cases from the reference model, `make idle-power` measures idle power on the final netlist, and
 `make power-sources` writes the bump feed points that sign-off uses for the static drop. Each
@@ -115,17 +118,17 @@ stage reruns only when the content of its inputs changes.
 
 ## Open items
 
-- Slack (r07): setup misses by 4.74 ps at SS on 6 endpoints, the checksum mask of edit stage 9
-  into `u_csum.u_partial_p10`. Setup margin at the cts and route stages narrowed it from
-  10.61 ps, and the ECO's LVT swaps closed it on r07's wires (+3.33 ps), but the path is still
-  64 of the 100 worst endpoints at the cts stage. Its cause, the mask fan-out and the 4:2 tree in
-  one cycle, is not fixed.
-- Hold misses by 2.81 ps at FF on one scan input. Its ECO round (48 hold buffers, 96 nets
-  rerouted) did not finish in r07.
-- Signal slew at SS on the `scan_en` tree (455 ps against 320 on 59 pins): the delay buffer that
-  r07 added at its root is too weak, and no slew repair follows it.
-- The ECO stage's detailed router works over the whole die, so a rerouting round costs about
-  50 minutes and 35 GB here.
+- Signal slew at SS (r08): 373 ps against 320 on 55 pins. The delay buffer at the `scan_en`
+  root is a `BUFx2` that the shift session sized for hold, and it drives the whole tree below the
+  port buffer. A rerouting ECO round upsized it and the three other weak drivers, which cleared
+  every slew miss in the timer, but its detailed route kept 1,657 markers after two passes and
+  stopped with DRT-1231 in the third, so the default ECO round changes flavours only. A stronger
+  delay buffer in the shift session fixes the cause, at the price of a back-end run from scan.
+- The ECO stage's detailed router works over the whole die, so a rerouting round costs at least
+  90 minutes and 38 GB here, and it has not completed on this design.
+- Setup is met by margin and LVT swaps, not structurally: the checksum mask of edit stage 9 into
+  `u_csum.u_partial_p10` still holds 64 of the 100 worst endpoints at the cts stage.
+- Hold buffers fell from 12,854 (r06) to 7,041 (r07 and r08), 45% fewer, short of half.
 - Synthesized size is 68,697 cells against the planned 50,000 (design review P2).
 - Mutant survivors: one comparison in the edit control (`region_high[3]` stuck at 1) that can
   change no output, since the constant it is compared with has that bit set, and two delay-line
@@ -134,4 +137,24 @@ stage reruns only when the content of its inputs changes.
 - The four-state reset simulation runs on RTL that Yosys has flattened into plain Verilog,
   because Icarus 13 cannot compile some of the SystemVerilog directly. The idle-power check
   simulates in Verilator for the same reason.
-- Release 1.0 has not been run: `signoff run --release` waits for a signed-off closing run.
+- Sign-off's lock check compares the limits with a lock folder beside the checkout. The clean
+  clones of r07 and r08 had none, so it read N/A there. `signoff lock` in the working checkout
+  at 5e67c49 passed (no locked file missing or changed).
+
+## Release 1.0
+
+Release 1.0 is the commit that carries this section. Its design, flow, constraints and sign-off
+configuration are those of run r08: `make signoff SIGNOFF_ARGS=--record` at 5e67c49 gave
+`SIGNOFF OPEN` (26 passed, electrical open), and `signoff run signoff/terryn_spp.toml --release`
+after it, at a935f0e, gave `SIGNOFF FAIL` (27 passed, the record check included), because the
+release bars allow no open item. Commits after 5e67c49 change only the idle-power check's
+deadline, the documents and the records. The block is **not signed off**, and the release goes
+out from r08's database with this open item:
+
+| Item | Figure | Cause |
+|---|---|---|
+| signal slew at SS, func and shift | 373 ps against 320 ps on 55 pins | the `scan_en` delay buffer of the shift session (`BUFx2` into 51 pins) and one scan flop on a long net; a stronger size needs a rerouting ECO round, which did not complete |
+
+The hand-off views (`make views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, func
+and shift SDC) come from r08's final database and passed the views check. None of them is
+committed. The records are `runs/r08_eco_closure.rst` and `runs/runs.rst`.
