@@ -39,6 +39,10 @@ set_input_delay {*}$::outside -min -$port_hold_margin [get_ports {in_* scan_in[*
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 set_input_delay {*}$::outside -min 0 [get_ports {in_* scan_in[*]}]
+# Hold buffers load the nets that they are put on, as at the clock tree
+# stage, and in run r08 this stage's 2,455 hold buffers came after its only
+# slew repair.
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route.congestion_repair.rpt
 if {[catch {check_placement -verbose} message]} {

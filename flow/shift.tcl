@@ -68,6 +68,13 @@ if {[info exists ::env(SHIFT_REPAIR)] && $::env(SHIFT_REPAIR) eq "1"} {
   }
   set enable_root [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
   set enable_pins [get_pins -hierarchical */SE]
+  # The tree's root net (about 50 pins across the die) takes a strong driver
+  # first, and the delay buffers go ahead of it, each driving only the next.
+  # In run r08 the last delay buffer drove the root net itself, a BUFx2 into
+  # 51 pins, and sign-off read 373 ps of slew there in shift mode; the
+  # functional sessions' repairs left it alone, scan_en being a constant there.
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [$enable_root getName] -buffer_name scan_en_root
+  estimate_parasitics -placement
   for {set count 0} {$count < 12} {incr count} {
     set path [find_timing_paths -path_delay min -to $enable_pins -group_path_count 1]
     set slack [get_property $path slack]
@@ -78,6 +85,8 @@ if {[info exists ::env(SHIFT_REPAIR)] && $::env(SHIFT_REPAIR) eq "1"} {
   }
 
   repair_timing -hold -hold_margin $shift_hold_margin
+  report_check_types -max_slew -violators > $report_dir/$stage.shift.electrical.rpt
+  puts "shift: [sta::max_slew_violation_count] slew misses on placement estimates, see $report_dir/$stage.shift.electrical.rpt"
   set_placement_padding -global -left $detail_padding -right $detail_padding
   detailed_placement
   if {[catch {check_placement -verbose} message]} {
