@@ -187,6 +187,8 @@ set scan_order_window 256
 sta::worst_slack -max -scene slow
 sta::worst_slack -min -scene fast
 reorder_scan_chains $scan_order_tolerance $scan_order_window $report_dir/cts.scan_order.rpt
+set scan_hop_limit 60
+buffer_long_hops $scan_hop_limit BUFx2_ASAP7_75t_R $report_dir/cts.scan_hops.rpt
 estimate_parasitics -placement
 report_timing_summary cts.before_repair
 

@@ -171,49 +171,6 @@ foreach entry $flops {
   }
 }
 
-# A long hop between neighbours of a chain gets a buffer half way. The scan
-# flops (SDFHx1) are the weakest drivers on the die, and in run r08 one of
-# them drove a hop of 101 um (QN of u_edit_control.u_edit_p10.g_lane[7].
-# lane_q[7] into the SI of u_rewrite.u_stage1.g_lane[2].lane_q[11]) at 354 ps
-# on its extracted wires, against the limit of 320, while its placement
-# estimate read 253 ps and so no repair saw it. Hops over 60 um (31 in r08)
-# take the buffer.
-set hop_limit [expr {60 * [$block getDbUnitsPerMicron]}]
-set hop_buffer_cell BUFx2_ASAP7_75t_R
-set hop_report [open $report_dir/scan.hops.rpt w]
-puts $hop_report "buffer from to length_um"
-set hop_count 0
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-foreach order $columns {
-  foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
-    lassign [center $from] x0 y0
-    lassign [center $to] x1 y1
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    if {$length <= $hop_limit} continue
-    set si [$to findITerm SI]
-    set source [$si getNet]
-    if {$source ne [output_net $from]} {
-      fail "[$to getName] is not fed by [$from getName] on its chain"
-    }
-    set name scan_hop_$hop_count
-    set buffer [odb::dbInst_create $block [$db findMaster $hop_buffer_cell] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $si disconnect
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $net
-    $si connect $net
-    $buffer setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
-    $buffer setPlacementStatus PLACED
-    puts $hop_report "$name [$from getName] [$to getName] [format %.1f [expr {double($length) / [$block getDbUnitsPerMicron]}]]"
-    incr hop_count
-  }
-}
-close $hop_report
-puts "scan: $hop_count hops over [expr {$hop_limit / [$block getDbUnitsPerMicron]}] um buffered"
-
 # a buffer at every scan_in
 for {set index 0} {$index < $chain_count} {incr index} {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net "scan_in\[$index\]" -buffer_name input_scan_in_$index

@@ -161,3 +161,61 @@ proc reorder_scan_chains {tolerance window report} {
   }
   puts "scan order: [llength $heads] chains, $changed scan inputs moved, $removed buffers removed"
 }
+
+# A hop between neighbours of a chain that is longer than the limit gets a
+# buffer half way, on the scan input alone. The scan flops (SDFHx1) are the
+# weakest drivers on the die: in run r08 one of them drove a hop of 101 um
+# that the reordering above had made (QN of u_edit_control.u_edit_p10.
+# g_lane[7].lane_q[7] into the SI of u_rewrite.u_stage1.g_lane[2].
+# lane_q[11]) at 354 ps on its extracted wires, against the limit of 320,
+# while its placement estimate read 253 ps and so no repair took it.
+proc buffer_long_hops {limit_um cell report} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    fail "scan hops: no master $cell"
+  }
+  set units [$block getDbUnitsPerMicron]
+  set out [open $report w]
+  puts $out "buffer from to length_um"
+  set count 0
+  set links 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set si [$inst findITerm SI]
+    set source [$si getNet]
+    if {$source eq "NULL"} {
+      fail "scan hops: [$inst getName] has no scan input"
+    }
+    set driver ""
+    foreach iterm [$source getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [[$driver getMTerm] getName] ne "QN" ||
+        ![string match SDFH* [[[$driver getInst] getMaster] getName]]} continue
+    incr links
+    set from [$driver getInst]
+    lassign [$from getLocation] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$length <= $limit_um * $units} continue
+    set name scan_hop_$count
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $si disconnect
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $si connect $net
+    $buffer setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    $buffer setPlacementStatus PLACED
+    puts $out "$name [$from getName] [$inst getName] [format %.1f [expr {double($length) / $units}]]"
+    incr count
+  }
+  close $out
+  if {!$links} {
+    fail "scan hops: no scan input is fed straight by a scan flop"
+  }
+  puts "scan hops: $count of $links flop-to-flop links over $limit_um um buffered"
+}
