@@ -66,23 +66,46 @@ if {[info exists ::env(SHIFT_REPAIR)] && $::env(SHIFT_REPAIR) eq "1"} {
   if {[llength $port_loads] != 1 || ![string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
     fail "scan_en has no port buffer"
   }
-  set enable_root [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+  set port_buffer [[lindex $port_loads 0] getInst]
   set enable_pins [get_pins -hierarchical */SE]
   # The tree's root net (about 50 pins across the die) takes a strong driver
   # first, and the delay buffers go ahead of it, each driving only the next.
   # In run r08 the last delay buffer drove the root net itself, a BUFx2 into
   # 51 pins, and sign-off read 373 ps of slew there in shift mode; the
   # functional sessions' repairs left it alone, scan_en being a constant there.
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [$enable_root getName] -buffer_name scan_en_root
+  # insert_buffer keeps the loads on the net that it is given and hangs the
+  # driver on a new net, so each buffer goes on the port buffer's output net.
+  set root_cell BUFx12f_ASAP7_75t_R
+  insert_buffer -buffer_cell $root_cell -net [[[$port_buffer findITerm Y] getNet] getName] -buffer_name scan_en_root
   estimate_parasitics -placement
   for {set count 0} {$count < 12} {incr count} {
     set path [find_timing_paths -path_delay min -to $enable_pins -group_path_count 1]
     set slack [get_property $path slack]
     puts "shift: scan_en hold [format %.1f $slack] ps with $count delay buffers"
     if {$slack >= $shift_hold_margin} break
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$enable_root getName] -buffer_name scan_en_delay_$count
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[[$port_buffer findITerm Y] getNet] getName] \
+      -buffer_name scan_en_delay_$count
     estimate_parasitics -placement
   }
+
+  # the chain from the port buffer: one load a net up to the root driver
+  set inst $port_buffer
+  set chain {}
+  while {[[$inst getMaster] getName] ne $root_cell} {
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+      fail "scan_en: [$inst getName] drives [llength $loads] loads ahead of the root driver"
+    }
+    set inst [lindex $loads 0]
+    lappend chain [[$inst getMaster] getName]
+  }
+  set root_loads [llength [[[$inst findITerm Y] getNet] getITerms]]
+  puts "shift: scan_en from its port buffer through [join $chain { }], the last driving [expr {$root_loads - 1}] pins"
 
   repair_timing -hold -hold_margin $shift_hold_margin
   report_check_types -max_slew -violators > $report_dir/$stage.shift.electrical.rpt
