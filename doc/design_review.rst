@@ -161,14 +161,23 @@ it. Bench runs are named by their ``+test`` plusarg.
    * - P8
      - The delay buffer that P7 puts at the ``scan_en`` root is a ``BUFx2``, and it drives the
        whole tree below the port buffer (51 pins, four ``BUFx24`` repeaters among them). Sign-off
-       read 455 ps of slew there at SS in run r07, against 320 ps, and three long logic nets
-       read 322 to 362 ps. No slew repair runs after the shift session, and the func mode holds
-       ``scan_en`` constant.
+       read 455 ps of slew there at SS in run r07 and 373 ps in run r08, against 320 ps. No slew
+       repair runs after the shift session, and the func mode holds ``scan_en`` constant, so the
+       functional repairs pass over that net.
      - serious
-     - Open. A rerouting ECO round gives each driver of a slew miss the smallest stronger size
-       of its family that leaves a quarter of the limit, which cleared all 59 in the timer on
-       r07's database, but its router did not complete in run r08. The default round gives an
-       RVT driver its LVT twin only. The delay buffer itself stays in the shift session until
-       the back end is run again from scan.
-     - sign-off ``electrical`` (59 pins over at SS in run r07); ``reports/eco.round1.electrical.rpt``
-       of the ECO stage
+     - The shift session puts a ``BUFx12f`` on the root net first and the delay buffers ahead of
+       it, each driving only the next, and checks that chain. A rerouting ECO round, which gave
+       the driver a stronger size on r07's database, did not complete its detailed routing in
+       run r08 and is now opt-in.
+     - ``reports/cts.shift.electrical.rpt`` (0 slew misses on placement estimates in run r09)
+       and the ``shift:`` lines of the cts stage's shift log; sign-off ``electrical`` of run r09
+   * - P9
+     - The chain reordering of P7 can join flops far apart where its window holds no near one, and
+       a scan flop (``SDFHx1``) is the weakest driver on the die. In run r08 one drove a hop of
+       101 um at 354 ps of slew on extracted wires, against 320, while its placement estimate
+       read 253 ps, so no repair took it.
+     - moderate
+     - After the reordering, the cts stage puts a ``BUFx2`` half way on every flop-to-flop scan
+       link over 60 um, on the scan input alone.
+     - ``reports/cts.scan_hops.rpt`` (41 of 14,297 links in run r09); sign-off ``electrical`` of
+       run r09

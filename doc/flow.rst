@@ -416,16 +416,19 @@ The back-end stages run on 8 threads and read both the slow and the fast corner
      - tree built by ``clock_tree_synthesis``, then balanced (see below); the SRAM clock gates
        taken off before the tree and hung on the tree net that brings the macro's clock pin
        closest to 40 ps ahead of the flops' mean at the fast corner, the gate's own delay
-       included; the scan chains reordered on the tree (see below); the func constraints read
+       included; the scan chains reordered on the tree and their hops over 60 um buffered (see
+       below); the func constraints read
        again with ``clock_tree_built`` set, setup (10 ps margin) and hold (5 ps margin, 8 ps
        more at the input ports) repair at both corners, slew repair with a 15% margin
    * - ``route``
-     - global routing on M2 to M7, repair of setup (10 ps margin), hold (12 ps margin, 8 ps more
-       at the input ports) and slew (15% margin) on global-route parasitics with incremental
-       rerouting, antenna repair, detailed routing
+     - global routing on M2 to M7, repair of slew (15% margin), setup (10 ps margin), hold
+       (12 ps margin, 8 ps more at the input ports) and slew again, since hold buffers load the
+       nets that they sit on, on global-route parasitics with incremental rerouting, antenna
+       repair, detailed routing
    * - ``eco``
-     - rounds of setup and hold repair on the extracted wires of the routed database, each
-       rerouting the nets that changed (see below); none when the route stage meets its targets
+     - rounds of setup, hold and slew repair on the extracted wires of the routed database by
+       flavour swaps that change no wire (see below); a rerouting round only with
+       ``ECO_REROUTE=1``
    * - ``finish``
      - fill, final checks, ``final.odb``, ``final.def``, ``final.v`` and ``final.gds`` from the
        ECO database
@@ -474,10 +477,25 @@ arrives at most 10 ps after the current one at the fast corner, else the earlies
 ``reports/cts.scan_order.rpt`` gives each chain's links over that tolerance and its wire length
 before and after.
 
+The reordering can join flops far apart, where the window holds no near one. A scan flop
+(``SDFHx1``) is the weakest driver on the die, and in run r08 one drove a hop of 101 um at
+354 ps of slew on its extracted wires, against 320, while its placement estimate read 253 ps, so
+no repair took it. After the reordering, every link from a flop's output straight into the next
+flop's scan input that is longer than 60 um gets a ``BUFx2`` half way, on the scan input alone
+(``buffer_long_hops`` in ``flow/scan_order.tcl``). ``reports/cts.scan_hops.rpt`` lists them: 41
+of 14,297 links in run r09.
+
 The shift view leaves ``scan_en`` free (see below), so its 14,313 scan enable pins carry a hold
-check against the port. The shift session of the cts stage mends it at the root: it adds
-``BUFx2`` delay buffers after the port buffer until the worst hold slack at those pins reaches
-the repair margin, and repair then takes only what remains. The shift repair uses the cts
+check against the port. The shift session of the cts stage mends it at the root. A ``BUFx12f``
+first takes the root net of the tree (51 pins across the die), and ``BUFx2`` delay buffers then
+go between the port buffer and it, each driving only the next, until the worst hold slack at
+those pins reaches the repair margin; repair then takes only what remains. The session checks
+that chain and logs it. In run r08 the delay buffer itself drove the root net, a ``BUFx2`` into
+51 pins, and sign-off read 373 ps of slew there in shift mode; the functional sessions' repairs
+pass over that net, since ``scan_en`` is a constant in them. ``insert_buffer -net`` keeps the
+loads on the net that it is given and hangs the driver on a new net, so each buffer is put on
+the port buffer's output net. The session writes its slew misses on placement estimates to
+``reports/cts.shift.electrical.rpt`` (none in run r09). The shift repair uses the cts
 stage's 5 ps margin, since the func mode already times and repairs the scan inputs.
 
 The ``eco`` stage (``flow/eco.sh`` around ``flow/eco.tcl``) starts from the routed database and

@@ -11,8 +11,11 @@ The block is not signed off. Its figures come from runs r06 (commit 75a149d), r0
 outline, pins, grid and clock tree. Run r08 took r07's routed database through the ECO stage,
 which changed the threshold flavour of 33 cells and no wire. Sign-off read the same mean clock
 arrival in both (411.4 ps at SS, 234.7 ps at FF), so r07's clock figures stand for r08.
-Each figure names its run. Sign-off of r08 passed every check but the electrical one (see Open
-items). Figures whose source reads *clock_report on the r06 database* or *r07 database* were
+Each figure names its run. Run r09 (flow at 4781449) rebuilt scan, clock tree, routing and
+ECO from the same placement, with a stronger ``scan_en`` root driver and buffers on long scan
+hops. Its sign-off read a mean clock arrival of 411.5 ps at SS and 234.6 ps at FF, within
+0.1 ps of r08's, and passed every check but the electrical one (see Open items). The clock
+figures below that name r07 were not measured again on r09's database. Figures whose source reads *clock_report on the r06 database* or *r07 database* were
 measured with ``scripts/clock_report.tcl`` on that run's final database and SPEF, one corner
 per session.
 
@@ -336,8 +339,8 @@ dropped Liberty pin and a setup figure shifted by 2 ps.
 Open items
 ----------
 
-Sign-off of r08 ended in ``SIGNOFF OPEN``, with the electrical check open. Setup and hold
-pass at every corner (+3.29 ps at SS, +4.44 ps at FF).
+Sign-off of r09 ended in ``SIGNOFF OPEN``, with the electrical check open. Setup and hold
+pass at every corner (+5.59 ps at SS, +4.53 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -348,16 +351,15 @@ pass at every corner (+3.29 ps at SS, +4.44 ps at FF).
      - Where
    * - signal slew, func and shift
      - SS
-     - 373 ps against 320 ps
-     - 52 pins behind the ``scan_en`` delay buffer and 3 on the net of the scan flop
-       ``u_edit_control.u_edit_p10.g_lane[7].lane_q[7]``
+     - 346.5 ps against 320 ps
+     - 3 pins on two logic nets, ``u_parser.nsh_c3[7]`` and ``tap_data[1269]``, each an x1
+       driver on about 105 um of wire
 
-The slew miss behind the delay buffer lies on ``scan_en``, which is static in functional
-operation, so it slows only the switch between shift and capture. The input ports met hold in
-r07 and r08, which the misses of r06 at ``in_empty[4]`` and ``scan_in[14]`` (-9.08 and -1.08 ps
-at FF) had not.
+Both nets are functional, inside the block, and reach no port. The input ports met hold in
+r07, r08 and r09, which the misses of r06 at ``in_empty[4]`` and ``scan_in[14]`` (-9.08 and
+-1.08 ps at FF) had not.
 
-The following were not checked in r06, r07 or r08:
+The following were not checked in r06 to r09:
 
 - DRC ran on 98 of the 486 windows of the die, and the SRAMs entered DRC and LVS as their LEF
   pins.

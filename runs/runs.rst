@@ -99,3 +99,13 @@ placed design with macros, taps and repair buffers.
      - 0 router markers
      - 24,552
      - :doc:`r08_eco_closure`
+   * - r09
+     - c419d0e, ``TLV_MAX`` 4, flow 4781449
+     - scan to sign-off in a clean clone, earlier stages reused
+     - +5.59 (extracted, sign-off)
+     - 0
+     - +4.53 at FF (sign-off)
+     - 0
+     - 0 router markers
+     - 24,357
+     - :doc:`r09_slew_causes`
