@@ -15,7 +15,10 @@ Each figure names its run. Run r09 (flow at 4781449) rebuilt scan, clock tree, r
 ECO from the same placement, with a stronger ``scan_en`` root driver and buffers on long scan
 hops. Its sign-off read a mean clock arrival of 411.5 ps at SS and 234.6 ps at FF, within
 0.1 ps of r08's, and passed every check but the electrical one (see Open items). The clock
-figures below that name r07 were not measured again on r09's database. Figures whose source reads *clock_report on the r06 database* or *r07 database* were
+figures below that name r07 were not replaced; ``scripts/integration_figures.sh`` on r09's
+final database gave a mean arrival of 383.5 / 439.4 ps (early / late) at SS, 277.4 / 317.4 ps
+at TT and 219.0 / 250.2 ps at FF, with the port registers within 31.3 ps of the mean at SS
+(the r09 run record has the full table). Figures whose source reads *clock_report on the r06 database* or *r07 database* were
 measured with ``scripts/clock_report.tcl`` on that run's final database and SPEF, one corner
 per session.
 

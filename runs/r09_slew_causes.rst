@@ -231,8 +231,46 @@ Idle power and release run
 
 Idle power (``scripts/idle_power.sh`` on the final netlist and database) and
 ``signoff run signoff/terryn_spp.toml --release`` (in the same clone, its own output folder)
-were still running when this record was committed; their results are added below when they
-end.
+were still running when this record was committed. The release run had by then printed
+``FAIL  electrical   11 of 13 items passed``, since the release bars allow no open item; its
+final verdict line and the idle-power figure are not in this record.
+
+Clock figures
+-------------
+
+``scripts/integration_figures.sh`` on r09's final database and SPEF, one corner a session
+(propagated clock with the func constraints' latency and derates, mean early / late):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean (ps)
+     - Earliest register
+     - Latest register
+     - SRAM clock pins, early
+     - Port registers from the mean
+   * - SS
+     - 383.5 / 439.4
+     - 330.1
+     - 486.9
+     - 321.0 to 345.6
+     - 24.6 / 31.3
+   * - TT
+     - 277.4 / 317.4
+     - 236.4
+     - 358.0
+     - 230.4 to 245.8
+     - 14.7 / 19.1
+   * - FF
+     - 219.0 / 250.2
+     - 185.0
+     - 287.1
+     - 178.7 to 192.1
+     - 13.3 / 16.7
+
+The same script traced 16 chains of 894 or 895 flops, 14,313 flops on chains out of 14,313
+scan flops.
 
 Not run or not checked
 ----------------------
