@@ -25,16 +25,24 @@ report_timing_summary route.global.before_repair
 
 # timing repair on global-route parasitics
 # In run r05, hold on the extracted wires came out 11 ps below this stage's
-# figure and signal slew 11% above, so both repairs keep that much in hand.
-# In run r06 the checksum paths lost another 11 ps of setup on extraction,
-# and input ports keep the extra hold margin of the clock tree stage.
+# figure, so the hold repair keeps that much in hand. In run r06 the checksum
+# paths lost another 11 ps of setup on extraction, and input ports keep the
+# extra hold margin of the clock tree stage.
+# Signal slew: on run r09's route database (scripts/slew_estimates.tcl), the
+# pins that read over 250 ps on the extracted wires read 1.15 times their
+# global-route estimate at the median and 1.75 times at most, and the three
+# pins that signed off over the 320 ps limit read 239 to 267 ps here, under the
+# 272 ps that a 15% margin repairs from. The 19 pins that extracted over
+# 300 ps read 206 to 267 ps on these estimates, none under 192 ps, so slew is
+# repaired from 192 ps (40%). Capacitance keeps its 15%.
 set route_setup_margin 10
 set route_hold_margin 12
-set route_slew_margin 15
+set route_slew_margin 40
+set route_cap_margin 15
 set port_hold_margin 8
 set_placement_padding -global -left $detail_padding -right $detail_padding
 global_route -start_incremental
-repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 set_input_delay {*}$::outside -min -$port_hold_margin [get_ports {in_* scan_in[*]}]
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
@@ -42,7 +50,7 @@ set_input_delay {*}$::outside -min 0 [get_ports {in_* scan_in[*]}]
 # Hold buffers load the nets that they are put on, as at the clock tree
 # stage, and in run r08 this stage's 2,455 hold buffers came after its only
 # slew repair.
-repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route.congestion_repair.rpt
 if {[catch {check_placement -verbose} message]} {
