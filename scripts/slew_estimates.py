@@ -50,8 +50,13 @@ def main():
               f'extracted/estimate median {statistics.median(ratios):.2f}, '
               f'highest {ratios[-1]:.2f} ({high[-1][1]})')
         over = sorted((estimate[p], extracted[p], p) for p in extracted if extracted[p] > args.over)
-        print(f'  {len(over)} pins over {args.over:g} ps extracted read '
-              f'{over[0][0]:.1f} to {over[-1][0]:.1f} ps on this estimate')
+        worst = max(extracted, key=extracted.get)
+        print(f'  worst extracted: {worst} {extracted[worst]:.1f} ps, {estimate[worst]:.1f} ps on this estimate')
+        if over:
+            print(f'  {len(over)} pins over {args.over:g} ps extracted read '
+                  f'{over[0][0]:.1f} to {over[-1][0]:.1f} ps on this estimate')
+        else:
+            print(f'  no pin over {args.over:g} ps extracted')
         for estimate_ps, extracted_ps, pin in over:
             if extracted_ps > args.limit:
                 print(f'  over the limit: {pin} {estimate_ps:.1f} estimated, {extracted_ps:.1f} extracted')
