@@ -218,6 +218,64 @@ proc swap_to_rvt {target setup_floor passes} {
   return $swapped
 }
 
+# Setup by clock flavour: where a setup miss is left once its data path is
+# all LVT, the LVT clock buffer that drives the capturing register (or the one
+# above it) takes its RVT twin, which delays that register's clock by a few ps.
+# A swap stays only if the total negative setup slack improves, the worst
+# setup slack gets no worse and hold stays at or above its floor. In run r10
+# the checksum path missed by 0.35 ps with every data cell LVT and its launch
+# clock 76 ps after its capture clock. Same layout, so no wire changes.
+proc delay_capture_clocks {target hold_floor passes} {
+  set swapped 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    if {[sta::worst_slack -max -scene slow] >= $target} break
+    set registers {}
+    foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 20 \
+        -endpoint_path_count 1 -slack_max $target] {
+      set pin [get_property $path endpoint]
+      if {[$pin is_top_level_port]} continue
+      lappend registers [get_full_name [$pin instance]]
+    }
+    set count 0
+    foreach name [lsort -unique $registers] {
+      set clock_pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]/CLK]
+      if {[llength $clock_pin] != 1} continue
+      for {set level 0} {$level < 2} {incr level} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"]
+        if {[llength $driver] != 1} break
+        set inst [$driver instance]
+        set cell [get_property $inst ref_name]
+        set input [lindex [get_pins -of_objects $inst -filter "direction==input"] 0]
+        if {![regexp {^((BUF|ICG)[^_]*)_ASAP7_75t_L$} $cell -> base]} {
+          set clock_pin $input
+          continue
+        }
+        set twin [get_lib_cells -quiet */${base}_ASAP7_75t_R]
+        if {![llength $twin]} break
+        set wns [sta::worst_slack -max -scene slow]
+        set tns [sta::total_negative_slack -max -scene slow]
+        replace_cell $inst [lindex $twin 0]
+        if {[sta::total_negative_slack -max -scene slow] > $tns + 1e-3 &&
+            [sta::worst_slack -max -scene slow] >= $wns &&
+            [sta::worst_slack -min -scene fast] >= $hold_floor} {
+          puts "eco: clock of $name later, [get_full_name $inst] $cell to ${base}_ASAP7_75t_R"
+          incr count
+          break
+        }
+        replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+        if {[regexp {^ICG} $base]} {
+          set clock_pin [get_pins [string map {[ \\[ ] \\]} [get_full_name $inst]]/CLK]
+        } else {
+          set clock_pin $input
+        }
+      }
+    }
+    incr swapped $count
+    if {!$count} break
+  }
+  return $swapped
+}
+
 # masters of one layout, the flavour left out
 proc layout_of {master} {
   return [regsub {_ASAP7_75t_[LR]$} $master {}]
@@ -295,6 +353,8 @@ set upsized [upsize_slew_drivers [expr {min($hold_target, [sta::worst_slack -min
 puts "eco round $round: $upsized slew drivers upsized"
 set swapped [swap_to_lvt [expr {$setup_target + $eco_setup_margin}] [expr {min($hold_target, [sta::worst_slack -min -scene fast])}] 20]
 puts "eco round $round: $swapped cells swapped from RVT to LVT"
+set delayed [delay_capture_clocks $setup_target [expr {min($hold_target, [sta::worst_slack -min -scene fast])}] 5]
+puts "eco round $round: $delayed clock cells swapped from LVT to RVT"
 
 # only new and resized cells move
 foreach inst [$block getInsts] {
