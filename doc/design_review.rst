@@ -181,3 +181,25 @@ it. Bench runs are named by their ``+test`` plusarg.
        link over 60 um, on the scan input alone.
      - ``reports/cts.scan_hops.rpt`` (41 of 14,297 links in run r09); sign-off ``electrical`` of
        run r09
+   * - P10
+     - The route stage repaired signal slew from 272 ps (a 15% margin on global-route estimates),
+       a margin taken from run r05, where extraction read 11% above. On run r09's routed
+       database the pins over 250 ps on extracted wires read 1.15 times their global-route
+       estimate at the median and up to 1.75 times, and three pins signed off at 323.6 to
+       346.5 ps, against 320, after reading 239 to 267 ps at the stage.
+     - moderate
+     - The route stage repairs slew from 192 ps (40%): each of the 19 pins that extracted over
+       300 ps in r09 read at least 206 ps on global-route estimates. Capacitance keeps 15%.
+     - ``scripts/slew_estimates.tcl`` and ``scripts/slew_estimates.py`` on a routed database
+       (run r09's table is in the record of run r10); sign-off ``electrical`` of run r10
+   * - P11
+     - The clock tree puts the checksum mask registers of edit stage 9 late and the partial-sum
+       registers of P10 early: in run r10 one path between them read its launch clock at
+       451.4 ps and its capture clock at 375.4 ps at SS, and missed setup by 0.35 ps with every
+       data cell LVT.
+     - moderate
+     - The ECO round gives the LVT clock buffer of a capturing register that still misses its
+       RVT twin, kept only if total negative setup slack improves, worst setup gets no worse and
+       hold keeps its floor. One ``BUFx12`` changed in run r11, and setup read +4.34 ps.
+     - ``eco:`` lines of the ECO log and ``reports/eco.rounds.rpt``; sign-off ``slack`` of run
+       r11

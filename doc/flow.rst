@@ -421,13 +421,13 @@ The back-end stages run on 8 threads and read both the slow and the fast corner
        again with ``clock_tree_built`` set, setup (10 ps margin) and hold (5 ps margin, 8 ps
        more at the input ports) repair at both corners, slew repair with a 15% margin
    * - ``route``
-     - global routing on M2 to M7, repair of slew (15% margin), setup (10 ps margin), hold
+     - global routing on M2 to M7, repair of slew (40% margin, 15% for capacitance), setup (10 ps margin), hold
        (12 ps margin, 8 ps more at the input ports) and slew again, since hold buffers load the
        nets that they sit on, on global-route parasitics with incremental rerouting, antenna
        repair, detailed routing
    * - ``eco``
      - rounds of setup, hold and slew repair on the extracted wires of the routed database by
-       flavour swaps that change no wire (see below); a rerouting round only with
+       flavour swaps of logic and clock cells that change no wire (see below); a rerouting round only with
        ``ECO_REROUTE=1``
    * - ``finish``
      - fill, final checks, ``final.odb``, ``final.def``, ``final.v`` and ``final.gds`` from the
@@ -458,9 +458,13 @@ clock buffers are legalized.
      - 78.0 / 82.0
      - 12.3 / 30.9
 
-The route stage's margins follow runs r05 and r06. In r05 hold on the extracted wires came out
-11 ps below the stage's figure on global-route parasitics, and the worst signal slew 11% above
-it. In r06 the checksum paths into ``u_csum.u_partial_p10`` lost 11 ps of setup the same way,
+The route stage's margins follow runs r05, r06 and r09. In r05 hold on the extracted wires came
+out 11 ps below the stage's figure on global-route parasitics. Its slew margin was first set
+from r05's worst signal slew, 11% above the estimate, at 15%; on r09's route database
+(``scripts/slew_estimates.tcl`` and ``scripts/slew_estimates.py``) the 19 pins that extracted
+over 300 ps had read 206 to 267 ps on global-route estimates, and three of them signed off over
+the 320 ps limit. The stage now repairs slew from 192 ps (40%), and r10's route database read
+277.1 ps at worst on extracted wires. In r06 the checksum paths into ``u_csum.u_partial_p10`` lost 11 ps of setup the same way,
 and the input port ``in_empty[4]`` lost 17 ps of hold. Input ports take a 0 ps minimum delay
 against a register near the mean, so the early and late derates alone (5% each way on about
 240 ps of insertion at FF) cost them some 24 ps of hold. Their repair therefore runs against a
@@ -508,7 +512,13 @@ launching register included and the capturing one left out, take their RVT twin 
 setup keeps its floor. The RVT driver of a slew miss takes its LVT twin. Setup is then mended by
 giving RVT logic cells on the worst paths their LVT twin (3 ps margin) while hold keeps its
 floor. Setup swaps leave registers alone, because a faster register also shortens the hold of
-its scan path, which has no logic. The round then extracts and reports again, and it fails if
+its scan path, which has no logic. Where a setup miss is left once its data path is all LVT, the
+LVT clock buffer that drives the capturing register, or the one above it, takes its RVT twin,
+which delays that register's clock by a few ps; the swap stays only if the total negative
+setup slack improves, the worst setup slack gets no worse and hold keeps its floor. In run r10
+the checksum endpoint ``u_csum.u_partial_p10.q[43]`` missed by 0.35 ps with every data cell
+LVT and its launch clock 76 ps after its capture clock; in r11 one ``BUFx12`` leaf of that
+register's gated clock took its RVT twin and setup read +4.34 ps. The round then extracts and reports again, and it fails if
 any net that had a wire has none. A round counts as better when neither the timing shortfall
 nor the slew count rises and one of them falls, the rounds end at the first that is not, and
 the best round's database and SPEF become ``eco.odb`` and ``eco.spef``.

@@ -7,20 +7,14 @@ ASAP7, clocked by ``core_clk`` at 850 MHz, with eight SRAM macros inside. This d
 the chip needs beyond the port behaviour of *Terryn-SPP interface*.
 
 The block is not signed off. Its figures come from runs r06 (commit 75a149d), r07 (flow at
-0893f0d and c263bce) and r08 (flow at 5e67c49), all on the RTL of c419d0e with the same
-outline, pins, grid and clock tree. Run r08 took r07's routed database through the ECO stage,
-which changed the threshold flavour of 33 cells and no wire. Sign-off read the same mean clock
-arrival in both (411.4 ps at SS, 234.7 ps at FF), so r07's clock figures stand for r08.
-Each figure names its run. Run r09 (flow at 4781449) rebuilt scan, clock tree, routing and
-ECO from the same placement, with a stronger ``scan_en`` root driver and buffers on long scan
-hops. Its sign-off read a mean clock arrival of 411.5 ps at SS and 234.6 ps at FF, within
-0.1 ps of r08's, and passed every check but the electrical one (see Open items). The clock
-figures below that name r07 were not replaced; ``scripts/integration_figures.sh`` on r09's
-final database gave a mean arrival of 383.5 / 439.4 ps (early / late) at SS, 277.4 / 317.4 ps
-at TT and 219.0 / 250.2 ps at FF, with the port registers within 31.3 ps of the mean at SS
-(the r09 run record has the full table). Figures whose source reads *clock_report on the r06 database* or *r07 database* were
-measured with ``scripts/clock_report.tcl`` on that run's final database and SPEF, one corner
-per session.
+0893f0d and c263bce), r08 (flow at 5e67c49) and r11 (flow at 3b95b5e), all on the RTL of
+c419d0e with the same outline, pins, grid and placement; each figure names its run. Run r11 is
+the closing run: r10 (flow at 6a465e3) routed the block again with a larger slew margin, and r11
+took r10's routed database through an ECO stage that changes cell flavours and no wire. Its
+sign-off passed timing, slew and every other check but one router-rule marker (see Open items).
+The clock figures below come from ``scripts/integration_figures.sh`` on r11's final database and
+SPEF, one corner per session; figures whose source reads *clock_report on the r06 database* or
+*r07 database* were measured the same way on that run's final database.
 
 Outline and pins
 ----------------
@@ -120,7 +114,7 @@ Clock
 ``core_clk`` is the block's only clock root. In shift mode the chip's clock controller drives the
 100 MHz scan clock on the same pin, and the block has no clock multiplexer. The table gives the
 insertion delay from the pin to the clock pins of the 14,313 registers, with the SRAM clock pins
-apart. Source: clock_report on the r07 database (``scripts/integration_figures.sh``).
+apart. Source: clock_report on the r11 database (``scripts/integration_figures.sh``).
 
 .. list-table::
    :header-rows: 1
@@ -132,28 +126,28 @@ apart. Source: clock_report on the r07 database (``scripts/integration_figures.s
      - SRAM clock pins (ps)
      - Ideal edge, earliest / latest (ps)
    * - SS, 0.63 V, 100 C
-     - 383.4 / 439.4
-     - 331.1
-     - 489.5
-     - 320.3 to 396.1
-     - 272.2 / 392.7
+     - 383.9 / 439.9
+     - 330.2
+     - 486.0
+     - 321.1 to 392.3
+     - 270.1 / 388.4
    * - TT, 0.70 V, 25 C
-     - 277.4 / 317.5
-     - 237.1
-     - 361.2
-     - 229.7 to 281.8
-     - 207.7 / 303.8
+     - 277.7 / 317.7
+     - 236.4
+     - 357.4
+     - 230.4 to 279.9
+     - 206.2 / 299.5
    * - FF, 0.77 V, 0 C
-     - 219.1 / 250.3
-     - 185.4
-     - 290.6
-     - 179.7 to 219.2
-     - 171.0 / 252.5
+     - 219.2 / 250.4
+     - 184.9
+     - 286.7
+     - 179.2 to 218.5
+     - 169.8 / 248.4
 
 All but the last column are taken under sign-off's conditions. The pin is driven by the constraints'
 ``BUFx2_ASAP7_75t_R``, every cell and wire carries the 5% early and late derate, and the wires are
-the extracted SPEF of r07. The earliest register comes from the early analysis and the latest from
-the late one. The midpoint of the two means (411.4 ps at SS, 297.5 ps at TT and 234.7 ps at FF)
+the extracted SPEF of r11. The earliest register comes from the early analysis and the latest from
+the late one. The midpoint of the two means (411.9 ps at SS, 297.7 ps at TT and 234.8 ps at FF)
 is the arrival from which the port budgets count, and the chip's tree should be balanced to it.
 
 The last column drops the driver and the derate, which is how the Liberty models of the hand-off
@@ -342,27 +336,25 @@ dropped Liberty pin and a setup figure shifted by 2 ps.
 Open items
 ----------
 
-Sign-off of r09 ended in ``SIGNOFF OPEN``, with the electrical check open. Setup and hold
-pass at every corner (+5.59 ps at SS, +4.53 ps at FF).
+Sign-off of r11 ended in ``SIGNOFF FAIL`` on one router-rule marker; its electrical check
+failed only on a stale pending row, and every slew and capacitance item passed. Setup and hold
+pass at every corner (+4.34 ps at SS, +4.45 ps at FF).
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Corner
      - Figure
      - Where
-   * - signal slew, func and shift
-     - SS
-     - 346.5 ps against 320 ps
-     - 3 pins on two logic nets, ``u_parser.nsh_c3[7]`` and ``tap_data[1269]``, each an x1
-       driver on about 105 um of wire
+   * - routing rules
+     - 1 M2 corner-spacing marker
+     - ``net22083``, a ``scan_en`` tree net into 44 scan-enable pins, at 73.5, 258.2 um
 
-Both nets are functional, inside the block, and reach no port. The input ports met hold in
-r07, r08 and r09, which the misses of r06 at ``in_empty[4]`` and ``scan_in[14]`` (-9.08 and
--1.08 ps at FF) had not.
+The net is inside the block and reaches no port; it matters in shift mode only. The input ports
+met hold in r07 to r11, which the misses of r06 at ``in_empty[4]`` and ``scan_in[14]`` (-9.08
+and -1.08 ps at FF) had not.
 
-The following were not checked in r06 to r09:
+The following were not checked in r06 to r11:
 
 - DRC ran on 98 of the 486 windows of the die, and the SRAMs entered DRC and LVS as their LEF
   pins.

@@ -109,3 +109,24 @@ placed design with macros, taps and repair buffers.
      - 0 router markers
      - 24,357
      - :doc:`r09_slew_causes`
+   * - r10
+     - c419d0e, ``TLV_MAX`` 4, flow 6a465e3
+     - route to sign-off in a clean clone, earlier stages reused; own checks: scan shift, reset,
+       SLVT count, floorplan, views and bad views
+     - -0.35 (extracted, sign-off)
+     - -0.000346
+     - +4.45 at FF (sign-off)
+     - 0
+     - 0 router markers; 1 corner-spacing marker in sign-off
+     - 24,453
+     - :doc:`r10_route_slew_margin`
+   * - r11
+     - c419d0e, ``TLV_MAX`` 4, flow 3b95b5e
+     - ECO to sign-off in a clean clone on r10's routed database, earlier stages reused
+     - +4.34 (extracted, sign-off)
+     - 0
+     - +4.45 at FF (sign-off)
+     - 0
+     - 0 router markers; 1 corner-spacing marker in sign-off
+     - 24,453
+     - :doc:`r11_clock_flavour_eco`

@@ -8,22 +8,25 @@ outer lengths and checksums true, and sends the packet to the traffic manager at
 of 14 cycles. Configuration packets from the CPU port write and read its tables in band. It is one
 flat block on ASAP7 with RVT and LVT cells only (no SLVT), at 850 MHz, with eight SRAM macros.
 
-<img src="runs/r09_layout.png" width="240" alt="routed design, run r09">
+<img src="runs/r11_layout.png" width="240" alt="routed design, run r11">
 
-The design is **not signed off**. Run r09, a `make signoff` at commit 4781449 in a fresh clone,
-ended in `SIGNOFF OPEN` with 26 checks passed and one open, listed in `signoff/pending`:
+The design is **not signed off**. Run r11, a `make signoff` at commit 3b95b5e in a fresh clone,
+ended in `SIGNOFF FAIL` with 25 checks passed and two failed:
 
-- electrical: signal slew of 346.5 ps against 320 ps at SS on 3 pins of two logic nets, each an
-  x1 driver on a wire of about 105 um that read at least 27% above the route stage's
-  global-route estimate. A stronger size needs new wires, and the ECO stage's rerouting round
-  has not completed on this design. r08 had 55 pins over (373 ps); the `scan_en` root driver and
-  the long scan hops that caused them were fixed in the flow and rerun from scan in r09.
+- routing: one M2 corner-spacing marker on `net22083`, a `scan_en` tree net, which sign-off's
+  router-rule check finds and the detailed router's last pass did not count. It needs that net
+  routed again, and the ECO stage's rerouting round has not completed on this design. This is
+  the one row of `signoff/pending`.
+- electrical: only because the clone's pending list still held r09's slew row, which the tool
+  asks to remove once nothing fails under it. Every slew and capacitance item passed (worst
+  277.1 ps at SS against 320).
 
-Setup and hold pass at every corner and in both modes: +5.59 ps at SS and +4.53 ps at FF on
-extracted wires, after the ECO stage swapped 27 cells between their LVT and RVT twins. The run
-reused r08's stages up to placement through the content stamps and reran scan, clock tree,
-route, ECO and finish. The project's own checks passed on the final netlist and database (see
-the table). `signoff run --release` was run after it (see Release 1.0).
+Setup and hold pass at every corner and in both modes: +4.34 ps at SS and +4.45 ps at FF on
+extracted wires. Run r10 (flow 6a465e3) routed the block again with the route stage's slew
+repair starting from 192 ps instead of 272, which cleared r09's three slew misses, and missed
+setup by 0.35 ps on one checksum endpoint; r11 reused r10's routed database and its ECO stage
+gave that endpoint's capture clock buffer its RVT twin. See `runs/r10_route_slew_margin.rst`
+and `runs/r11_clock_flavour_eco.rst`.
 
 The RTL is frozen at c419d0e: 68,697 synthesized cells, 9,261 um2 of cells and 21,653 um2 with
 the macros. The outline is fixed at the figures of that freeze. Later RTL changes need a reason
@@ -31,32 +34,32 @@ from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from run r09 (`runs/r09_slew_causes.rst`): RTL c419d0e, flow at 4781449. Timing is
+Figures come from run r11 (`runs/r11_clock_flavour_eco.rst`): RTL c419d0e, flow at 3b95b5e. Timing is
 sign-off's, on extracted wires.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| core_clk | 1.176 ns (850 MHz) at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | setup +5.59 ps at SS; +339 ps at TT, +405 ps at FF | sign-off, r09 |
-| hold | 8 ps uncertainty, every corner | +4.53 ps at FF, +11.7 ps at TT, +18.0 ps at SS, func and shift | sign-off, r09 |
-| scan_clk | 100 MHz, shift mode | setup +279 ps at SS, hold as func; 16 chains of 894 or 895 flops; shift simulation passes through every chain of the final netlist | sign-off and `scripts/scan_shift.sh`, r09 |
-| Port budgets | 470 ps in, 590 ps out, from the mean clock arrival | port registers within 33.3 ps of the mean (limit 58.8) | sign-off, r09 |
-| Clock slew | 60 ps at TT | 44.1 ps | sign-off, r09 |
-| Signal slew | Liberty's 320 ps | 346.5 ps at SS on 3 pins of two logic nets; TT and FF pass | sign-off, r09, open |
-| Latency | at most 15 cycles | 14 cycles | sign-off goals, r09 |
-| Throughput | a packet every second cycle | 500 packets per 1,000 cycles | sign-off goals, r09 |
-| Die area | at most 48,100 um2 | 48,008 um2 (179.604 x 267.30 um) | sign-off goals, r09 |
-| Size | about 50,000 cells | 68,689 synthesized cells at `TLV_MAX` 4; 80,814 placed, 24,357 um2 with the macros | sign-off, r09 |
-| Outline | 1.5:1, 48% starting utilization | 175.284 x 262.98 um core, 1.500, 47.78%; 53.3% after routing | r09 |
-| Edges | ingress west, egress east, reset and test north | pass | `scripts/check_floorplan.py`, r09 |
-| Layers | signals M2 to M7, M8 and M9 power | detailed route clean, 868,773 um of wire | sign-off routing, r09 |
-| DRC and LVS | the kit's deck | DRC passes on the windows that sign-off drew; LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-off, r09 |
-| SLVT | none in any netlist or database | 0 in every netlist and database, the ECO's included | `scripts/count_slvt.py`, r09 |
-| Power | workload window | 56.0 mW, 21.7 mW of it in the macros | sign-off, r09 |
-| Static IR drop | at most 3% per rail | 1.15% (8.06 mV) on VDD, 0.74% on VSS | sign-off, r09 |
-| Idle power | standard cells at most 15% of the workload's | 9.48% in r08 (2.59 mW idle against 27.30 mW busy); the r09 measurement is in the record | `scripts/idle_power.sh`, r08 |
-| Hand-off views | pins, ports and port timing agree with the database | pass: LEF pins as the database's, Liberty pins as the netlist's, setup and hold within 0.01 ps of flat timing, clock to output within 2 ps; the bad views fail | `scripts/check_views.py`, r09 |
-| Bench coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, r09 and CI |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 100% overall, 90% in control | sign-off mutants, r09 |
+| core_clk | 1.176 ns (850 MHz) at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | setup +4.34 ps at SS; +330 ps at TT, +414 ps at FF | sign-off, r11 |
+| hold | 8 ps uncertainty, every corner | +4.45 ps at FF, +12.3 ps at TT, +18.1 ps at SS, func and shift | sign-off, r11 |
+| scan_clk | 100 MHz, shift mode | setup +279 ps at SS, hold as func; 16 chains of 894 or 895 flops; shift simulation passes through every chain of the final netlist | sign-off, r11; `scripts/scan_shift.sh`, r10 (same netlist wiring) |
+| Port budgets | 470 ps in, 590 ps out, from the mean clock arrival | port registers within 31.0 ps of the mean in func, 33.3 ps in shift (limit 58.8) | sign-off, r11 |
+| Clock slew | 60 ps at TT | 45.4 ps | sign-off, r11 |
+| Signal slew | Liberty's 320 ps | 277.1 ps at SS, no pin over; TT and FF pass | sign-off, r11 |
+| Latency | at most 15 cycles | 14 cycles | sign-off goals, r11 |
+| Throughput | a packet every second cycle | 500 packets per 1,000 cycles | sign-off goals, r11 |
+| Die area | at most 48,100 um2 | 48,008 um2 (179.604 x 267.30 um) | sign-off goals, r11 |
+| Size | about 50,000 cells | 68,689 synthesized cells at `TLV_MAX` 4; 81,638 placed, 24,453 um2 with the macros | sign-off, r11 |
+| Outline | 1.5:1, 48% starting utilization | 175.284 x 262.98 um core, 1.500, 47.78%; 53.5% after routing | r11 |
+| Edges | ingress west, egress east, reset and test north | pass | `scripts/check_floorplan.py`, r10 |
+| Layers | signals M2 to M7, M8 and M9 power | 869,218 um of wire; the router's last pass counted 0 markers, sign-off's rule check finds 1 (M2 corner spacing) | sign-off routing, r11, open |
+| DRC and LVS | the kit's deck | DRC passes on the windows that sign-off drew; LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-off, r11 |
+| SLVT | none in any netlist or database | 0 in every netlist and database, the ECO's included | `scripts/count_slvt.py`, r10 |
+| Power | workload window | 56.2 mW, 21.7 mW of it in the macros | sign-off, r11 |
+| Static IR drop | at most 3% per rail | 1.15% (8.06 mV) on VDD, 0.75% on VSS | sign-off, r11 |
+| Idle power | standard cells at most 15% of the workload's | 9.48% in r08 (2.59 mW idle against 27.30 mW busy); r10's and r11's measurements were running when this README was written | `scripts/idle_power.sh`, r08 |
+| Hand-off views | pins, ports and port timing agree with the database | pass on r10's views: LEF pins as the database's, Liberty pins as the netlist's, setup and hold within 0.01 ps of flat timing, clock to output within 2 ps; the bad views fail. r11's views were built; their check was running when this README was written | `scripts/check_views.py`, r10 |
+| Bench coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, r11 and CI |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 100% overall, 90% in control | sign-off mutants, r11 |
 
 The design is flat, so its sign-off timing is its flat timing.
 
@@ -118,17 +121,15 @@ stage reruns only when the content of its inputs changes.
 
 ## Open items
 
-- Signal slew at SS (r09): 346.5 ps against 320 on 3 pins of two logic nets,
-  `u_parser.nsh_c3[7]` (`OR4x1`, 109 um of wire) and `tap_data[1269]` (`INVx1`, 103 um). The
-  route stage repairs slew from 272 ps on global-route estimates, and these wires read at least
-  27% more once extracted. A stronger size needs new wires. Not tried: a rerouting ECO round
-  for the two drivers, or a wire-length bound on the route stage's slew repair.
+- Routing (r10, r11): one M2 corner-spacing marker on `net22083`, a `scan_en` tree net, in
+  sign-off's router-rule check; the detailed router's last pass counted none. It needs the net
+  routed again. Not tried: the rerouting ECO round on that net alone.
 - The ECO stage's detailed router works over the whole die, so a rerouting round costs at least
   90 minutes and 38 GB here, and it has not completed on this design (r08).
-- Setup is met by margin and LVT swaps, not structurally: the worst setup path is still the
-  checksum mask of edit stage 9 into `u_csum.u_partial_p10` (64 of the 100 worst endpoints at
-  the cts stage in r07; not counted in r09).
-- Hold buffers: 6,991 in r09 against 12,854 in r06, 46% fewer, short of half.
+- Setup is met by margin, LVT swaps and one later capture clock, not structurally: the worst
+  setup path is still the checksum mask of edit stage 9 into `u_csum.u_partial_p10` (64 of the
+  100 worst endpoints at the cts stage in r07 and in r09, whose clock tree r10 and r11 reuse).
+- Hold buffers: 7,030 in r10 and r11 against 12,854 in r06, 45% fewer, short of half.
 - Synthesized size is 68,697 cells against the planned 50,000 (design review P2).
 - Mutant survivors: one comparison in the edit control (`region_high[3]` stuck at 1) that can
   change no output, since the constant it is compared with has that bit set, and two delay-line
@@ -138,23 +139,23 @@ stage reruns only when the content of its inputs changes.
   because Icarus 13 cannot compile some of the SystemVerilog directly. The idle-power check
   simulates in Verilator for the same reason.
 - Sign-off's lock check compares the limits with a lock folder beside the checkout. The clean
-  clones of r07 to r09 had none, so it read N/A there. `signoff lock` in the working checkout
+  clones of r07 to r11 had none, so it read N/A there. `signoff lock` in the working checkout
   at 5e67c49 passed (no locked file missing or changed).
 
 ## Release 1.0
 
 Release 1.0 is the commit that carries this section. Its design, flow, constraints and sign-off
-configuration are those of run r09: `make signoff SIGNOFF_ARGS=--record` at 4781449 gave
-`SIGNOFF OPEN` (26 passed, electrical open). `signoff run signoff/terryn_spp.toml --release`
-after it, on the same database, is recorded in `runs/r09_slew_causes.rst`; the release bars
-allow no open item, so the open slew check fails there. Commits after 4781449 change only the
-documents, the records and the pending list. The block is **not signed off**, and the release
-goes out from r09's database with this open item:
+configuration are those of run r11: `make signoff SIGNOFF_ARGS=--record` at 3b95b5e gave
+`SIGNOFF FAIL` (25 passed; routing failed on one marker, electrical only on the stale pending
+row). `signoff run signoff/terryn_spp.toml --release` was started after it on the same
+database; its verdict was not in when this section was written. Commits after 3b95b5e change only the documents, the records, the analysis scripts and
+the pending list. The block is **not signed off**, and the release goes out from r11's database
+with this open item:
 
 | Item | Figure | Cause |
 |---|---|---|
-| signal slew at SS, func and shift | 346.5 ps against 320 ps on 3 pins | two x1 logic drivers on wires of about 105 um that read at least 27% above the route stage's estimate; a stronger size needs a rerouting ECO round, which has not completed on this design |
+| routing rules | 1 corner-spacing marker on M2, `net22083` | a `scan_en` tree net left so by the detailed router, whose last pass counted 0 markers; routing it again needs the rerouting ECO round, which has not completed on this design |
 
 The hand-off views (`make views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, func
-and shift SDC) come from r09's final database and passed the views check. None of them is
-committed. The records are `runs/r09_slew_causes.rst` and `runs/runs.rst`.
+and shift SDC) come from r11's final database. None of them is committed. The records are
+`runs/r10_route_slew_margin.rst`, `runs/r11_clock_flavour_eco.rst` and `runs/runs.rst`.
