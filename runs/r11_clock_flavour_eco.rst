@@ -115,12 +115,15 @@ script traced 16 chains of 894 or 895 flops, 14,313 flops on chains out of 14,31
 Own checks and release run
 --------------------------
 
-The own checks of ``scripts/signoff_all.sh`` (scan shift, reset, SLVT count, floorplan, views,
-bad views, idle power) and ``signoff run signoff/terryn_spp.toml --release`` (in the same clone,
-its own output folder) were still running when this record was committed; their results are not
-in this record. r10's own checks, on the same wires, had passed scan shift through the 16
-chains, the cut-chain test, the four-state reset, the SLVT count, the floorplan check, the views
-check and the bad views when this record was written.
+The own checks of ``scripts/signoff_all.sh`` after sign-off passed on r11's final netlist and
+database: scan shift through all 16 chains (and the cut-chain test fails on chain 5 only, as
+it should), the four-state reset, the SLVT count (0 in every netlist and database, ``eco.odb``
+with 88,247 instances and ``final.odb`` included), the floorplan check and the views check
+(setup and hold within 0.01 ps, clock to output within 2 ps). The bad views and idle power were
+still running when this record was committed, as was ``signoff run signoff/terryn_spp.toml
+--release`` (same clone, its own output folder); their results are not in this record. On r10,
+whose netlist differs by one clock buffer's flavour, the bad views failed as they should and
+idle power read 9.43% (standard cells 2.589 mW idle against 27.446 mW busy).
 
 Not run or not checked
 ----------------------

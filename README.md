@@ -41,7 +41,7 @@ sign-off's, on extracted wires.
 |---|---|---|---|
 | core_clk | 1.176 ns (850 MHz) at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | setup +4.34 ps at SS; +330 ps at TT, +414 ps at FF | sign-off, r11 |
 | hold | 8 ps uncertainty, every corner | +4.45 ps at FF, +12.3 ps at TT, +18.1 ps at SS, func and shift | sign-off, r11 |
-| scan_clk | 100 MHz, shift mode | setup +279 ps at SS, hold as func; 16 chains of 894 or 895 flops; shift simulation passes through every chain of the final netlist | sign-off, r11; `scripts/scan_shift.sh`, r10 (same netlist wiring) |
+| scan_clk | 100 MHz, shift mode | setup +279 ps at SS, hold as func; 16 chains of 894 or 895 flops; shift simulation passes through every chain of the final netlist | sign-off and `scripts/scan_shift.sh`, r11 |
 | Port budgets | 470 ps in, 590 ps out, from the mean clock arrival | port registers within 31.0 ps of the mean in func, 33.3 ps in shift (limit 58.8) | sign-off, r11 |
 | Clock slew | 60 ps at TT | 45.4 ps | sign-off, r11 |
 | Signal slew | Liberty's 320 ps | 277.1 ps at SS, no pin over; TT and FF pass | sign-off, r11 |
@@ -50,14 +50,14 @@ sign-off's, on extracted wires.
 | Die area | at most 48,100 um2 | 48,008 um2 (179.604 x 267.30 um) | sign-off goals, r11 |
 | Size | about 50,000 cells | 68,689 synthesized cells at `TLV_MAX` 4; 81,638 placed, 24,453 um2 with the macros | sign-off, r11 |
 | Outline | 1.5:1, 48% starting utilization | 175.284 x 262.98 um core, 1.500, 47.78%; 53.5% after routing | r11 |
-| Edges | ingress west, egress east, reset and test north | pass | `scripts/check_floorplan.py`, r10 |
+| Edges | ingress west, egress east, reset and test north | pass | `scripts/check_floorplan.py`, r11 |
 | Layers | signals M2 to M7, M8 and M9 power | 869,218 um of wire; the router's last pass counted 0 markers, sign-off's rule check finds 1 (M2 corner spacing) | sign-off routing, r11, open |
 | DRC and LVS | the kit's deck | DRC passes on the windows that sign-off drew; LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-off, r11 |
-| SLVT | none in any netlist or database | 0 in every netlist and database, the ECO's included | `scripts/count_slvt.py`, r10 |
+| SLVT | none in any netlist or database | 0 in every netlist and database, the ECO's included | `scripts/count_slvt.py`, r11 |
 | Power | workload window | 56.2 mW, 21.7 mW of it in the macros | sign-off, r11 |
 | Static IR drop | at most 3% per rail | 1.15% (8.06 mV) on VDD, 0.75% on VSS | sign-off, r11 |
-| Idle power | standard cells at most 15% of the workload's | 9.48% in r08 (2.59 mW idle against 27.30 mW busy); r10's and r11's measurements were running when this README was written | `scripts/idle_power.sh`, r08 |
-| Hand-off views | pins, ports and port timing agree with the database | pass on r10's views: LEF pins as the database's, Liberty pins as the netlist's, setup and hold within 0.01 ps of flat timing, clock to output within 2 ps; the bad views fail. r11's views were built; their check was running when this README was written | `scripts/check_views.py`, r10 |
+| Idle power | standard cells at most 15% of the workload's | 9.43% in r10 (2.589 mW idle against 27.446 mW busy); r11, whose netlist differs by one clock buffer's flavour, was still measuring when this README was written | `scripts/idle_power.sh`, r10 |
+| Hand-off views | pins, ports and port timing agree with the database | pass: LEF pins as the database's, Liberty pins as the netlist's, setup and hold within 0.01 ps of flat timing, clock to output within 2 ps; the bad views fail (r10; r11's bad views were still running when this README was written) | `scripts/check_views.py`, r11 |
 | Bench coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, r11 and CI |
 | Mutants | 26 of 30 overall, 14 of 20 in control | 100% overall, 90% in control | sign-off mutants, r11 |
 
