@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 SIGNOFF_CONFIG := signoff/terryn_spp.toml
 GLOBAL_PLACED_ODB = $(FLOW_DIR)/global_place.odb
 
-.PHONY: all test bench early early-ci check check-ci signoff pictures power-sources power-sources-check platform-test clean
+.PHONY: all test bench early early-ci check check-ci signoff pictures power-sources power-sources-check platform-test router-markers-test clean
 
 all: place
 
@@ -48,10 +48,14 @@ power-sources-check: $(FLOW_DIR)/pdn.odb
 platform-test:
 	tests/setup_platform/run.sh
 
-# the project's own checks
-check: flow-check cases-check reset-x-rtl power-sources-check platform-test
+# the finish stage's parser of the router's checker reports, on good and bad reports
+router-markers-test:
+	tests/router_markers/run.sh
 
-check-ci: global_place cases-check reset-x-rtl power-sources-check platform-test
+# the project's own checks
+check: flow-check cases-check reset-x-rtl power-sources-check platform-test router-markers-test
+
+check-ci: global_place cases-check reset-x-rtl power-sources-check platform-test router-markers-test
 	$(PYTHON) scripts/check_floorplan.py --odb $(GLOBAL_PLACED_ODB)
 	$(PYTHON) scripts/count_slvt.py $(SYNTH_NETLIST) $(GLOBAL_PLACED_ODB)
 

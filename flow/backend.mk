@@ -13,7 +13,7 @@ BACKEND_INPUTS = $(COMMON_INPUTS) flow/backend.tcl flow/shift.tcl $(FUNC_SDC) $(
 scan_INPUTS = $(BACKEND_INPUTS) $(FLOW_DIR)/place.odb
 cts_INPUTS = $(BACKEND_INPUTS) scripts/clock_report.tcl flow/clock_balance.tcl flow/scan_order.tcl $(FLOW_DIR)/scan.odb
 route_INPUTS = $(BACKEND_INPUTS) $(FLOW_DIR)/cts.odb
-finish_INPUTS = $(BACKEND_INPUTS) scripts/clock_report.tcl scripts/hold_report.tcl $(FLOW_DIR)/eco.odb
+finish_INPUTS = $(BACKEND_INPUTS) scripts/clock_report.tcl scripts/hold_report.tcl flow/router_markers.tcl $(FLOW_DIR)/eco.odb
 
 scan_BEFORE = $(FLOW_DIR)/place.odb
 cts_BEFORE = $(FLOW_DIR)/scan.odb
@@ -29,7 +29,8 @@ endef
 scan_THREADS = $(BACKEND_THREADS)
 cts_THREADS = $(BACKEND_THREADS)
 route_THREADS = $(ROUTE_THREADS)
-finish_THREADS = $(BACKEND_THREADS)
+# the finish stage may route nets again (flow/router_markers.tcl)
+finish_THREADS = $(ROUTE_THREADS)
 
 # the shift mode in its own session; with 1, it repairs hold and rewrites the stage
 define run_shift

@@ -1,6 +1,7 @@
 source $::env(PROJECT_DIR)/flow/backend.tcl
 source $::env(PROJECT_DIR)/scripts/clock_report.tcl
 source $::env(PROJECT_DIR)/scripts/hold_report.tcl
+source $::env(PROJECT_DIR)/flow/router_markers.tcl
 
 clear_reports finish
 read_stage eco
@@ -21,8 +22,16 @@ if {[catch {check_placement -verbose} message]} {
   fail "check_placement: $message"
 }
 
-# final checks
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+
+# the router's checker over the die, fill included, and the nets that its
+# markers name routed again, at most two rounds (flow/router_markers.tcl)
+set markers_left [repair_router_markers finish 2 24]
+puts "finish: $markers_left router markers left"
+global_connect
+check_supply_pins
+
+# final checks
 tee -file $report_dir/finish.antenna.rpt {check_antennas -verbose}
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net -error_file $report_dir/finish.$net.rpt} message]} {
