@@ -203,3 +203,14 @@ it. Bench runs are named by their ``+test`` plusarg.
        hold keeps its floor. One ``BUFx12`` changed in run r11, and setup read +4.34 ps.
      - ``eco:`` lines of the ECO log and ``reports/eco.rounds.rpt``; sign-off ``slack`` of run
        r11
+   * - P12
+     - The detailed router's count of its markers at its last pass is not the checker's count
+       afresh: in runs r10 and r11 the router counted none, and sign-off's routing check found one
+       M2 corner-spacing marker on ``net22083``, a ``scan_en`` tree net into 44 scan-enable pins.
+       ORFS's ``gcd`` example on this kit gives five such markers on its final database.
+     - moderate
+     - The finish stage runs the router's checker over the filled die and routes the nets that
+       its markers name again, at most two rounds (``flow/router_markers.tcl``). On ``gcd`` one
+       round routed three nets again in 34 s and the second check found none.
+     - ``reports/finish.markers.rpt`` and ``make router-markers-test``; sign-off ``routing`` of
+       the closing run

@@ -399,7 +399,7 @@ hook folder holds ``post_macros.tcl`` (floorplan, after the macros are placed) o
 Back end
 --------
 
-The back-end stages run on 8 threads and read both the slow and the fast corner
+The back-end stages run on 8 threads, the route, ECO and finish stages on 12, and all read both the slow and the fast corner
 (``flow/backend.tcl``). The shift mode is checked in a session of its own after each stage
 (``flow/shift.tcl``), and after the clock tree it repairs the chains' hold.
 
@@ -430,7 +430,8 @@ The back-end stages run on 8 threads and read both the slow and the fast corner
        flavour swaps of logic and clock cells that change no wire (see below); a rerouting round only with
        ``ECO_REROUTE=1``
    * - ``finish``
-     - fill, final checks, ``final.odb``, ``final.def``, ``final.v`` and ``final.gds`` from the
+     - fill; the router's checker over the die and the nets of its markers routed again (see
+       below); final checks, ``final.odb``, ``final.def``, ``final.v`` and ``final.gds`` from the
        ECO database
 
 The tree builder balances the branches of a gated tree coarsely. In run r05 one branch of the
@@ -554,6 +555,24 @@ in the timer (``BUFx2`` to ``BUFx5``, ``SDFHx1`` to ``SDFHx2``, ``AND2x2`` to ``
 buffer in the shift session would avoid the first cause at its source, but a change there reruns
 every stage from scan, so it is left to the next full run.
 
+The detailed router counts its markers inside its own workers, and its count can miss one that
+its checker, run afresh over the die, finds. In runs r10 and r11 the last pass counted none,
+and sign-off's routing check found one M2 corner-spacing marker on ``net22083``, a ``scan_en``
+tree net into 44 scan-enable pins. ORFS's own ``gcd`` example on this kit shows the same: the
+checker (``drt::check_drc``) finds five markers on its final database (M2 corner spacing, M3
+spacing and end-of-line keep-out on three nets). The finish stage therefore runs the checker
+over the filled die, removes the wires of every signal net that a marker names and routes them
+again with the database's guides, and checks again, at most two rounds
+(``flow/router_markers.tcl``). A whole-die check also reports false markers at its tile edges;
+their nets are routed again too, which costs router time only. Should the router stop with
+DRT-1231 (a pin without an access point) on a net that was not touched, as in run r08, that
+net loses its wire too and the router runs again, at most three times. On ``gcd`` one round
+routed the three nets again in 34 s and the second check found nothing. The summary is
+``reports/finish.markers.rpt``; markers left over are reported, not repaired by hand, and
+sign-off's routing check judges the result. ``make router-markers-test`` (part of ``make
+test``) runs the report parser on a good, an empty, an unparsed, a cut-off and a missing
+report; it was seen to fail with the parser made to skip unparsed lines.
+
 Global routing keeps 60% of M2 and 45% of M3 in reserve, and 20% above. With a flat 25% the
 router's markers after its first pass in run r04 lay on M2 and M3 for about three quarters,
 while M6 and M7 carried 14% and 7% of their capacity.
@@ -567,8 +586,8 @@ pattern through every chain of the scan stage's netlist in Icarus.
 Sign-off
 --------
 
-``make signoff`` runs the whole ``signoff run`` and then the project's own checks on the final
-netlist and database (``scripts/signoff_all.sh``). A check that fails is judged against
+``make signoff`` runs the whole ``signoff run`` and, beside it, the project's own checks on the
+final netlist and database, one after another (``scripts/signoff_all.sh``). A check that fails is judged against
 ``signoff/pending``, and the script ends in failure when one fails that has no row there.
 
 The static drop is taken from one flip-chip bump of each supply every 50 um, the two supplies
