@@ -209,8 +209,10 @@ it. Bench runs are named by their ``+test`` plusarg.
        M2 corner-spacing marker on ``net22083``, a ``scan_en`` tree net into 44 scan-enable pins.
        ORFS's ``gcd`` example on this kit gives five such markers on its final database.
      - moderate
-     - The finish stage runs the router's checker over the filled die and routes the nets that
-       its markers name again, at most two rounds (``flow/router_markers.tcl``). On ``gcd`` one
+     - The finish stage runs the router's checker over the die and routes the nets that its
+       markers name again, at most two rounds before the fill and one after
+       (``flow/router_markers.tcl``). On ``gcd`` one
        round routed three nets again in 34 s and the second check found none.
-     - ``reports/finish.markers.rpt`` and ``make router-markers-test``; sign-off ``routing`` of
+     - ``reports/finish.routed.markers.rpt``, ``reports/finish.filled.markers.rpt`` and ``make
+       router-markers-test``; sign-off ``routing`` of
        the closing run

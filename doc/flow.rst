@@ -430,8 +430,8 @@ The back-end stages run on 8 threads, the route, ECO and finish stages on 12, an
        flavour swaps of logic and clock cells that change no wire (see below); a rerouting round only with
        ``ECO_REROUTE=1``
    * - ``finish``
-     - fill; the router's checker over the die and the nets of its markers routed again (see
-       below); final checks, ``final.odb``, ``final.def``, ``final.v`` and ``final.gds`` from the
+     - the router's checker over the die and the nets of its markers routed again (see below),
+       before and after the fill; final checks, ``final.odb``, ``final.def``, ``final.v`` and ``final.gds`` from the
        ECO database
 
 The tree builder balances the branches of a gated tree coarsely. In run r05 one branch of the
@@ -561,14 +561,15 @@ and sign-off's routing check found one M2 corner-spacing marker on ``net22083``,
 tree net into 44 scan-enable pins. ORFS's own ``gcd`` example on this kit shows the same: the
 checker (``drt::check_drc``) finds five markers on its final database (M2 corner spacing, M3
 spacing and end-of-line keep-out on three nets). The finish stage therefore runs the checker
-over the filled die, removes the wires of every signal net that a marker names and routes them
-again with the database's guides, and checks again, at most two rounds
-(``flow/router_markers.tcl``). A whole-die check also reports false markers at its tile edges;
+over the die, removes the wires of every signal net that a marker names and routes them again
+with the database's guides, and checks again, at most two rounds, ahead of the fill
+(``flow/router_markers.tcl``); with the fill in place it checks once more, with one more round
+allowed. A whole-die check also reports false markers at its tile edges;
 their nets are routed again too, which costs router time only. Should the router stop with
 DRT-1231 (a pin without an access point) on a net that was not touched, as in run r08, that
 net loses its wire too and the router runs again, at most three times. On ``gcd`` one round
-routed the three nets again in 34 s and the second check found nothing. The summary is
-``reports/finish.markers.rpt``; markers left over are reported, not repaired by hand, and
+routed the three nets again in 34 s and the second check found nothing. The summaries are
+``reports/finish.routed.markers.rpt`` and ``reports/finish.filled.markers.rpt``; markers left over are reported, not repaired by hand, and
 sign-off's routing check judges the result. ``make router-markers-test`` (part of ``make
 test``) runs the report parser on a good, an empty, an unparsed, a cut-off and a missing
 report; it was seen to fail with the parser made to skip unparsed lines.

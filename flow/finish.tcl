@@ -6,6 +6,13 @@ source $::env(PROJECT_DIR)/flow/router_markers.tcl
 clear_reports finish
 read_stage eco
 set block [ord::get_db_block]
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+
+# the router's checker over the die, and the nets that its markers name
+# routed again, at most two rounds, ahead of the fill as in the route stage
+# (flow/router_markers.tcl)
+set markers_left [repair_router_markers finish.routed 2 24]
+puts "finish: $markers_left router markers left before fill"
 
 # fill of both flavours, since the placer fills each gap with the implant of
 # its neighbours
@@ -22,12 +29,10 @@ if {[catch {check_placement -verbose} message]} {
   fail "check_placement: $message"
 }
 
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
-
-# the router's checker over the die, fill included, and the nets that its
-# markers name routed again, at most two rounds (flow/router_markers.tcl)
-set markers_left [repair_router_markers finish 2 24]
-puts "finish: $markers_left router markers left"
+# the checker again with the fill in place, which sign-off reads; one more
+# round of routing where the fill brought markers
+set markers_left [repair_router_markers finish.filled 1 24]
+puts "finish: $markers_left router markers left with the fill"
 global_connect
 check_supply_pins
 
