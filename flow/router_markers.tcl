@@ -4,14 +4,21 @@
 # The detailed router counts its markers inside its own workers. In runs r10
 # and r11 its last pass counted none, while the checker run afresh on the
 # final database found one M2 corner-spacing marker on a scan_en tree net.
-# ORFS's gcd example on this kit shows the same: the checker finds five
-# markers on its final database (M2 corner spacing, M3 spacing and
-# end-of-line keep-out), and routing their three nets again left none, in
-# 27 seconds.
+# On ORFS's gcd example on this kit the checker finds five markers, all at
+# tile edges (below), and routing their three nets again left none, in
+# 25 to 34 seconds; that example tried the reroute, not the cause.
 #
-# A whole-die check also reports false markers at the checker's tile edges.
-# They are not told apart here: their nets are routed again too, which costs
-# router time only.
+# A whole-die check also reports false markers at the edges of its tiles,
+# which are 7 global-routing cells square from the cell grid's origin. On run
+# r12's ECO database it reported 1,148 markers: 1,147 lay within 0.05 um of a
+# tile edge, and the one that did not was the marker that sign-off's routing
+# check had found in r10 and r11. Routing the 392 nets of all 1,148 again
+# left the router with 2,035 markers six tenths through its first pass, so
+# markers at tile edges are counted and listed but their nets are not routed
+# again. Sign-off's routing check, which leaves such markers out, judges
+# them.
+set marker_tile_cells 7
+set marker_tile_tolerance 0.05
 
 # One marker per entry: a dict with type, layer, bbox (um) and the names of
 # the nets and other sources that the marker lists. Any line that is not one
@@ -57,6 +64,32 @@ proc read_router_markers {file} {
     fail "router markers: $file ends inside a marker"
   }
   return $markers
+}
+
+# whether a marker's box lies within the tolerance of a tile edge
+proc marker_at_tile_edge {marker block} {
+  global marker_tile_cells marker_tile_tolerance
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} {
+    fail "router markers: the database has no global-routing cell grid"
+  }
+  lassign [dict get $marker bbox] x1 y1 x2 y2
+  foreach cells [list [$grid getGridX] [$grid getGridY]] low [list $x1 $y1] high [list $x2 $y2] {
+    if {[llength $cells] < 2} {
+      fail "router markers: the global-routing cell grid has fewer than two lines"
+    }
+    set origin [expr {[lindex $cells 0] / double($dbu)}]
+    set tile [expr {([lindex $cells 1] - [lindex $cells 0]) * $marker_tile_cells / double($dbu)}]
+    set first [expr {int(floor(($low - $marker_tile_tolerance - $origin) / $tile))}]
+    for {set k $first} {$k <= $first + 2} {incr k} {
+      set edge [expr {$origin + $k * $tile}]
+      if {$edge >= $low - $marker_tile_tolerance && $edge <= $high + $marker_tile_tolerance} {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 # the signal nets that the markers name; supply nets and sources that are no
@@ -121,30 +154,41 @@ proc repair_router_markers {label rounds passes} {
   global report_dir
   set block [ord::get_db_block]
   set summary [open $report_dir/$label.markers.rpt w]
-  puts $summary "round markers nets_named nets_rerouted router_drvs"
+  puts $summary "round markers at_tile_edges inside nets_named nets_rerouted router_drvs"
   for {set round 0} {1} {incr round} {
     set file $report_dir/$label.markers$round.rpt
     set start [clock seconds]
     drt::check_drc -output_file $file
-    set markers [read_router_markers $file]
+    set found [read_router_markers $file]
+    set markers {}
+    set edges 0
+    foreach marker $found {
+      if {[marker_at_tile_edge $marker $block]} {
+        incr edges
+      } else {
+        lappend markers $marker
+      }
+    }
     set nets [marker_nets $markers $block]
-    puts "router markers: round $round, [llength $markers] markers naming [dict size $nets] signal nets,\
-          checked in [expr {[clock seconds] - $start}] s"
+    puts "router markers: round $round, [llength $found] markers, $edges of them at tile edges;\
+          [llength $markers] inside naming [dict size $nets] signal nets, checked in [expr {[clock seconds] - $start}] s"
     foreach marker $markers {
       puts "  [dict get $marker type] on [dict get $marker layer] at [dict get $marker bbox]:\
             [join [dict get $marker nets]] [join [dict get $marker others]]"
     }
+    set counts "$round [llength $found] $edges [llength $markers] [dict size $nets]"
     if {![llength $markers] || $round >= $rounds || ![dict size $nets]} {
-      puts $summary "$round [llength $markers] [dict size $nets] 0 -"
+      puts $summary "$counts 0 -"
       break
     }
     set start [clock seconds]
     set drvs [route_again $nets $passes $report_dir/$label.reroute$round.drc.rpt $report_dir/$label.reroute$round.log]
     puts "router markers: round $round routed [dict size $nets] nets again in\
           [expr {[clock seconds] - $start}] s, the router counting $drvs markers"
-    puts $summary "$round [llength $markers] [dict size $nets] [dict size $nets] $drvs"
+    puts $summary "$counts [dict size $nets] $drvs"
   }
-  puts $summary "markers_left [llength $markers]"
+  puts $summary "markers_left_inside [llength $markers]"
+  puts $summary "markers_left_at_tile_edges $edges"
   close $summary
   return [llength $markers]
 }
