@@ -558,20 +558,24 @@ every stage from scan, so it is left to the next full run.
 The detailed router counts its markers inside its own workers, and its count can miss one that
 its checker, run afresh over the die, finds. In runs r10 and r11 the last pass counted none,
 and sign-off's routing check found one M2 corner-spacing marker on ``net22083``, a ``scan_en``
-tree net into 44 scan-enable pins. ORFS's own ``gcd`` example on this kit shows the same: the
-checker (``drt::check_drc``) finds five markers on its final database (M2 corner spacing, M3
-spacing and end-of-line keep-out on three nets). The finish stage therefore runs the checker
-over the die, removes the wires of every signal net that a marker names and routes them again
-with the database's guides, and checks again, at most two rounds, ahead of the fill
-(``flow/router_markers.tcl``); with the fill in place it checks once more, with one more round
-allowed. A whole-die check also reports false markers at its tile edges;
-their nets are routed again too, which costs router time only. Should the router stop with
-DRT-1231 (a pin without an access point) on a net that was not touched, as in run r08, that
-net loses its wire too and the router runs again, at most three times. On ``gcd`` one round
-routed the three nets again in 34 s and the second check found nothing. The summaries are
-``reports/finish.routed.markers.rpt`` and ``reports/finish.filled.markers.rpt``; markers left over are reported, not repaired by hand, and
-sign-off's routing check judges the result. ``make router-markers-test`` (part of ``make
-test``) runs the report parser on a good, an empty, an unparsed, a cut-off and a missing
+tree net into 44 scan-enable pins. The finish stage therefore runs the checker
+(``drt::check_drc``) over the die, removes the wires of every signal net that a marker names and
+routes them again with the database's guides, and checks again, at most two rounds, ahead of the
+fill (``flow/router_markers.tcl``); with the fill in place it checks once more, with one more
+round allowed. A whole-die check also reports false markers at the edges of its tiles, which
+are seven global-routing cells (3.99 um) square. On r12's ECO database it reported 1,148
+markers; 1,147 lay within 0.05 um of a tile edge, and the one that did not was sign-off's marker
+of r10 and r11. A first form of the repair routed all 392 nets named by the 1,148 again, and the
+router stood at 2,035 markers six tenths through its first pass over the die when it was
+stopped. Markers at tile edges are therefore counted and listed, and their nets keep their
+wires; sign-off's routing check, which leaves such markers out, judges them. Should the router
+stop with DRT-1231 (a pin without an access point) on a net that was not touched, as in run
+r08, that net loses its wire too and the router runs again, at most three times. The reroute
+was tried on ORFS's own ``gcd`` example on this kit, whose five markers (all at tile edges) lay
+on three nets: one round routed them again in 25 to 34 s and the second check found none. The
+summaries are ``reports/finish.routed.markers.rpt`` and ``reports/finish.filled.markers.rpt``;
+markers left over are reported, not repaired by hand. ``make router-markers-test`` (part of
+``make test``) runs the report parser on a good, an empty, an unparsed, a cut-off and a missing
 report; it was seen to fail with the parser made to skip unparsed lines.
 
 Global routing keeps 60% of M2 and 45% of M3 in reserve, and 20% above. With a flat 25% the
