@@ -207,12 +207,11 @@ it. Bench runs are named by their ``+test`` plusarg.
      - The detailed router's count of its markers at its last pass is not the checker's count
        afresh: in runs r10 and r11 the router counted none, and sign-off's routing check found one
        M2 corner-spacing marker on ``net22083``, a ``scan_en`` tree net into 44 scan-enable pins.
-       ORFS's ``gcd`` example on this kit gives five such markers on its final database.
      - moderate
      - The finish stage runs the router's checker over the die and routes the nets that its
        markers name again, at most two rounds before the fill and one after
-       (``flow/router_markers.tcl``). On ``gcd`` one
-       round routed three nets again in 34 s and the second check found none.
+       (``flow/router_markers.tcl``). Markers within 0.05 um of the checker's tile edges are
+       listed and left to sign-off: on r12's ECO database 1,147 of 1,148 lay there, and the one
+       inside was the marker of r10 and r11.
      - ``reports/finish.routed.markers.rpt``, ``reports/finish.filled.markers.rpt`` and ``make
-       router-markers-test``; sign-off ``routing`` of
-       the closing run
+       router-markers-test``; sign-off ``routing`` of run r12
