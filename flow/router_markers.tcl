@@ -66,6 +66,19 @@ proc read_router_markers {file} {
   return $markers
 }
 
+# whether the span from low to high (um) comes within the tolerance of a tile
+# edge, on tiles of the given size from the origin
+proc span_at_tile_edge {origin tile tolerance low high} {
+  set first [expr {int(floor(($low - $tolerance - $origin) / $tile))}]
+  for {set k $first} {$k <= $first + 2} {incr k} {
+    set edge [expr {$origin + $k * $tile}]
+    if {$edge >= $low - $tolerance && $edge <= $high + $tolerance} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # whether a marker's box lies within the tolerance of a tile edge
 proc marker_at_tile_edge {marker block} {
   global marker_tile_cells marker_tile_tolerance
@@ -81,12 +94,8 @@ proc marker_at_tile_edge {marker block} {
     }
     set origin [expr {[lindex $cells 0] / double($dbu)}]
     set tile [expr {([lindex $cells 1] - [lindex $cells 0]) * $marker_tile_cells / double($dbu)}]
-    set first [expr {int(floor(($low - $marker_tile_tolerance - $origin) / $tile))}]
-    for {set k $first} {$k <= $first + 2} {incr k} {
-      set edge [expr {$origin + $k * $tile}]
-      if {$edge >= $low - $marker_tile_tolerance && $edge <= $high + $marker_tile_tolerance} {
-        return 1
-      }
+    if {[span_at_tile_edge $origin $tile $marker_tile_tolerance $low $high]} {
+      return 1
     }
   }
   return 0
