@@ -205,13 +205,15 @@ it. Bench runs are named by their ``+test`` plusarg.
        r11
    * - P12
      - The detailed router's count of its markers at its last pass is not the checker's count
-       afresh: in runs r10 and r11 the router counted none, and sign-off's routing check found one
-       M2 corner-spacing marker on ``net22083``, a ``scan_en`` tree net into 44 scan-enable pins.
+       afresh: in runs r10 to r12 the router counted none, and sign-off's routing check found one
+       M2 corner-spacing marker on ``net22083``, a ``scan_en`` tree net, where a via's M2
+       enclosure ends 8 nm beside and 18 nm above the corner of the net's own M2 pin.
      - moderate
-     - The finish stage runs the router's checker over the die and routes the nets that its
-       markers name again, at most two rounds before the fill and one after
-       (``flow/router_markers.tcl``). Markers within 0.05 um of the checker's tile edges are
-       listed and left to sign-off: on r12's ECO database 1,147 of 1,148 lay there, and the one
-       inside was the marker of r10 and r11.
+     - Open. The finish stage runs the router's checker over the die before and after the fill
+       and lists its markers, setting aside those within 0.05 um of the checker's tile edges
+       (1,147 of 1,148 on r12's ECO database; the one inside is sign-off's marker). Routing the
+       named nets again is opt-in (``FINISH_REROUTE_ROUNDS``): in r12 it did not converge, the
+       router keeping about 1,570 markers of its own over the reloaded die. The marker stays in
+       the pending list.
      - ``reports/finish.routed.markers.rpt``, ``reports/finish.filled.markers.rpt`` and ``make
        router-markers-test``; sign-off ``routing`` of run r12

@@ -430,8 +430,8 @@ The back-end stages run on 8 threads, the route, ECO and finish stages on 12, an
        flavour swaps of logic and clock cells that change no wire (see below); a rerouting round only with
        ``ECO_REROUTE=1``
    * - ``finish``
-     - the router's checker over the die and the nets of its markers routed again (see below),
-       before and after the fill; final checks, ``final.odb``, ``final.def``, ``final.v`` and ``final.gds`` from the
+     - the router's checker over the die before and after the fill, its markers listed (their
+       nets routed again only with ``FINISH_REROUTE_ROUNDS``, see below); final checks, ``final.odb``, ``final.def``, ``final.v`` and ``final.gds`` from the
        ECO database
 
 The tree builder balances the branches of a gated tree coarsely. In run r05 one branch of the
@@ -558,17 +558,25 @@ every stage from scan, so it is left to the next full run.
 The detailed router counts its markers inside its own workers, and its count can miss one that
 its checker, run afresh over the die, finds. In runs r10 and r11 the last pass counted none,
 and sign-off's routing check found one M2 corner-spacing marker on ``net22083``, a ``scan_en``
-tree net into 44 scan-enable pins. The finish stage therefore runs the checker
-(``drt::check_drc``) over the die, removes the wires of every signal net that a marker names and
-routes them again with the database's guides, and checks again, at most two rounds, ahead of the
-fill (``flow/router_markers.tcl``); with the fill in place it checks once more, with one more
-round allowed. A whole-die check also reports false markers at the edges of its tiles, which
+tree net into 44 scan-enable pins: in r12 the marker was read as the M2 enclosure of one of the
+net's ``VIA23`` 8 nm beside and 18 nm above the corner of the net's own M2 ``SE`` pin on an
+``SDFHx1``, against M2's 20 nm corner spacing. The finish stage therefore runs the checker
+(``drt::check_drc``) over the die ahead of the fill and again with the fill in place, and lists
+its markers (``flow/router_markers.tcl``). With ``FINISH_REROUTE_ROUNDS`` above 0 it also
+removes the wires of every signal net that a marker inside the tiles names, routes them again
+with the database's guides and checks again, that many rounds ahead of the fill and one with it;
+by default it does not, for the reason below. A whole-die check also reports false markers at the edges of its tiles, which
 are seven global-routing cells (3.99 um) square. On r12's ECO database it reported 1,148
 markers; 1,147 lay within 0.05 um of a tile edge, and the one that did not was sign-off's marker
 of r10 and r11. A first form of the repair routed all 392 nets named by the 1,148 again, and the
 router stood at 2,035 markers six tenths through its first pass over the die when it was
 stopped. Markers at tile edges are therefore counted and listed, and their nets keep their
-wires; sign-off's routing check, which leaves such markers out, judges them. Should the router
+wires; sign-off's routing check, which leaves such markers out, judges them. Given
+``net22083`` alone, the router counted 1,570 markers after its first pass over the die
+(24 minutes) and 1,566 after its second, and stopped in its third with DRT-1231 on the ``D`` pin
+of a delay-line flop whose net it had not been given; the stage removed that net's wire too and
+started again, and was stopped. Its own count on the reloaded database stays near the checker's,
+whatever it is given, so rerouting is opt-in. Should the router
 stop with DRT-1231 (a pin without an access point) on a net that was not touched, as in run
 r08, that net loses its wire too and the router runs again, at most three times. The reroute
 was tried on ORFS's own ``gcd`` example on this kit, whose five markers (all at tile edges) lay

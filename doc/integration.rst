@@ -7,14 +7,15 @@ ASAP7, clocked by ``core_clk`` at 850 MHz, with eight SRAM macros inside. This d
 the chip needs beyond the port behaviour of *Terryn-SPP interface*.
 
 The block is not signed off. Its figures come from runs r06 (commit 75a149d), r07 (flow at
-0893f0d and c263bce), r08 (flow at 5e67c49) and r11 (flow at 3b95b5e), all on the RTL of
-c419d0e with the same outline, pins, grid and placement; each figure names its run. Run r11 is
-the closing run: r10 (flow at 6a465e3) routed the block again with a larger slew margin, and r11
-took r10's routed database through an ECO stage that changes cell flavours and no wire. Its
-sign-off passed timing, slew and every other check but one router-rule marker (see Open items).
-The clock figures below come from ``scripts/integration_figures.sh`` on r11's final database and
-SPEF, one corner per session; figures whose source reads *clock_report on the r06 database* or
-*r07 database* were measured the same way on that run's final database.
+0893f0d and c263bce), r08 (flow at 5e67c49) and r12 (flow at 72a3d7d), all on the RTL of
+c419d0e with the same outline, pins, grid and placement; each figure names its run. Run r12 is
+the closing run: it rebuilt every stage from an empty build folder and repeated the figures of
+r11 (flow at 3b95b5e), whose ECO stage had taken r10's routed database through flavour changes
+of cells and no wire. Its sign-off passed timing, slew and every other check but one router-rule
+marker (see Open items). The clock figures below come from ``scripts/integration_figures.sh``
+on r12's final database and SPEF, one corner per session, and equal r11's; figures whose source
+reads *clock_report on the r06 database* or *r07 database* were measured the same way on that
+run's final database.
 
 Outline and pins
 ----------------
@@ -114,7 +115,8 @@ Clock
 ``core_clk`` is the block's only clock root. In shift mode the chip's clock controller drives the
 100 MHz scan clock on the same pin, and the block has no clock multiplexer. The table gives the
 insertion delay from the pin to the clock pins of the 14,313 registers, with the SRAM clock pins
-apart. Source: clock_report on the r11 database (``scripts/integration_figures.sh``).
+apart. Source: clock_report on the r12 database (``scripts/integration_figures.sh``), equal to
+r11's.
 
 .. list-table::
    :header-rows: 1
@@ -146,15 +148,15 @@ apart. Source: clock_report on the r11 database (``scripts/integration_figures.s
 
 All but the last column are taken under sign-off's conditions. The pin is driven by the constraints'
 ``BUFx2_ASAP7_75t_R``, every cell and wire carries the 5% early and late derate, and the wires are
-the extracted SPEF of r11. The earliest register comes from the early analysis and the latest from
+the extracted SPEF of r12. The earliest register comes from the early analysis and the latest from
 the late one. The midpoint of the two means (411.9 ps at SS, 297.7 ps at TT and 234.8 ps at FF)
 is the arrival from which the port budgets count, and the chip's tree should be balanced to it.
 
 The last column drops the driver and the derate, which is how the Liberty models of the hand-off
-views carry the tree. In r07 their clock tree paths run from 265.4 to 392.7 ps at the slow corner
-and from 164.9 to 252.5 ps at the fast one, where the earliest pin is an SRAM clock pin. A chip flow
-that adds its own driver at the pin should start from this column. The ``core_clk`` pin presents
-18.7 fF in the slow model of r07.
+views carry the tree. In r12 their clock tree paths (rising edge) run from 265.4 to 388.4 ps at
+the slow corner and from 163.9 to 248.4 ps at the fast one, where the earliest pin is an SRAM clock
+pin. A chip flow that adds its own driver at the pin should start from this column. The
+``core_clk`` pin presents 18.9 fF in the slow model of r12 and 19.4 fF in the fast one.
 
 Reset
 -----
@@ -336,9 +338,9 @@ dropped Liberty pin and a setup figure shifted by 2 ps.
 Open items
 ----------
 
-Sign-off of r11 ended in ``SIGNOFF FAIL`` on one router-rule marker; its electrical check
-failed only on a stale pending row, and every slew and capacitance item passed. Setup and hold
-pass at every corner (+4.34 ps at SS, +4.45 ps at FF).
+Sign-off of r12 ended in ``SIGNOFF OPEN``: 26 checks passed, and the one router-rule marker
+below, which is on the pending list, failed. Setup and hold pass at every corner (+4.34 ps at SS,
++4.45 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -348,13 +350,15 @@ pass at every corner (+4.34 ps at SS, +4.45 ps at FF).
      - Where
    * - routing rules
      - 1 M2 corner-spacing marker
-     - ``net22083``, a ``scan_en`` tree net into 44 scan-enable pins, at 73.5, 258.2 um
+     - ``net22083``, a ``scan_en`` tree net into 44 scan-enable pins, at 73.5, 258.2 um: a via's
+       M2 enclosure 8 nm beside and 18 nm above the corner of the net's own M2 scan-enable pin
+       on an ``SDFHx1``, against 20 nm
 
 The net is inside the block and reaches no port; it matters in shift mode only. The input ports
-met hold in r07 to r11, which the misses of r06 at ``in_empty[4]`` and ``scan_in[14]`` (-9.08
+met hold in r07 to r12, which the misses of r06 at ``in_empty[4]`` and ``scan_in[14]`` (-9.08
 and -1.08 ps at FF) had not.
 
-The following were not checked in r06 to r11:
+The following were not checked in r06 to r12:
 
 - DRC ran on 98 of the 486 windows of the die, and the SRAMs entered DRC and LVS as their LEF
   pins.

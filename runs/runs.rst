@@ -130,3 +130,15 @@ placed design with macros, taps and repair buffers.
      - 0 router markers; 1 corner-spacing marker in sign-off
      - 24,453
      - :doc:`r11_clock_flavour_eco`
+   * - r12
+     - c419d0e, ``TLV_MAX`` 4, flow 72a3d7d
+     - synthesis to sign-off in a clean clone with an empty build, on a new machine; ``SIGNOFF
+       OPEN`` on the routing marker
+     - +4.34 (extracted, sign-off)
+     - 0
+     - +4.45 at FF (sign-off)
+     - 0
+     - 0 router markers; 1 corner-spacing marker in sign-off, 1,147 more at the checker's tile
+       edges
+     - 24,453
+     - :doc:`r12_router_markers`
