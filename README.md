@@ -78,8 +78,10 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs:
 - `make early-ci`: `signoff run --early` on the globally placed database;
 - `make check-ci`: the floorplan and scan check, the SLVT count, the check that the committed
   cases equal the model's output, the four-state reset simulation, the check that the committed
-  bump feed points match the power grid, and `make platform-test`, which shows the SLVT-free
-  set-up script failing on its bad inputs and passing on the installed kit.
+  bump feed points match the power grid, `make platform-test`, which shows the SLVT-free
+  set-up script failing on its bad inputs and passing on the installed kit, and
+  `make router-markers-test`, the finish stage's parser of the router's checker reports and its
+  tile-edge test on good and bad reports.
 
 `make place` builds the placed database; `make scan`, `make cts`, `make route`, `make eco` and
 `make finish` continue to the final database and GDS, and `make scan-shift` shifts a pattern
@@ -97,8 +99,8 @@ views check and its bad views, idle power against the sustained workload). On th
 machine r12 took about three hours for it from an empty build folder: about 25 minutes to the
 clock tree, 95 in the route stage (73 of them in the detailed router, which peaks at 38 GB), 4 in
 the ECO stage, 16 for the finish stage, the GDS and the views, and 25 for the sign-off run
-(14 minutes) with the own checks beside it. The finish stage runs the router's checker over the die and lists its markers in
-`build/flow/reports/finish.*.markers.rpt`; `FINISH_REROUTE_ROUNDS=N make finish` also routes
+(14 minutes) with the own checks beside it. The finish stage runs the router's checker over
+the die and lists its markers in `build/flow/reports/finish.*.markers.rpt`; `FINISH_REROUTE_ROUNDS=N make finish` also routes
 their nets again, which has not completed on this design (r12), and `ECO_REROUTE=1 make eco`
 allows rerouting ECO rounds, which have not completed either (r08). `make router-markers-test`
 shows the markers' report parser and tile-edge test failing on bad reports.
@@ -116,7 +118,7 @@ stage reruns only when the content of its inputs changes.
 | `rtl/` | SystemVerilog RTL, one module per file; macros, clock gates and the synchronizer behind wrappers |
 | `tb/` | the self-checking top-level bench |
 | `model/` | the reference model and the case generator |
-| `tests/cases/` | generated test cases; `tests/reset_x/` the four-state reset simulation; `tests/faults/` bad inputs for the flow checks; `tests/scan_shift/` and `tests/idle_power/` the netlist simulations' tops and fault cases; `tests/views/` bad hand-off views; `tests/setup_platform/` bad kits for the set-up script |
+| `tests/cases/` | generated test cases; `tests/reset_x/` the four-state reset simulation; `tests/faults/` bad inputs for the flow checks; `tests/scan_shift/` and `tests/idle_power/` the netlist simulations' tops and fault cases; `tests/views/` bad hand-off views; `tests/setup_platform/` bad kits for the set-up script; `tests/router_markers/` good and bad reports of the router's checker |
 | `constraints/` | SDC of the func and shift modes |
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages: floorplan, power grid, placement, scan, clock tree, routing, ECO, finish and views |
 | `scripts/` | platform set-up, SLVT count, floorplan check, views check, clock and hold-buffer reports, integration figures, reset, scan-shift and idle-power simulations, bump feed points, pictures, the whole sign-off |
