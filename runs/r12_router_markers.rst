@@ -96,8 +96,10 @@ nets again runs only with ``FINISH_REROUTE_ROUNDS`` above 0. The final database'
 route stage's.
 
 Not tried: running the route stage again with the via or pin-access settings of the detailed
-router changed, so that no via lands beside an M2 pin corner; a placement step that keeps M2
-pins of neighbouring cells off the via's track.
+router changed, so that no via lands beside an M2 pin corner; ``detailed_route
+-save_guide_updates`` in the route stage, so that a later reroute reads the guides that the
+router last used (why the router counts about 1,570 markers of its own on the reloaded database
+was not found, and this is only one guess at it).
 
 Sign-off figures
 ----------------
