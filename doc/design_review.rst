@@ -213,7 +213,8 @@ it. Bench runs are named by their ``+test`` plusarg.
        and lists its markers, setting aside those within 0.05 um of the checker's tile edges
        (1,147 of 1,148 on r12's ECO database; the one inside is sign-off's marker). Routing the
        named nets again is opt-in (``FINISH_REROUTE_ROUNDS``): in r12 it did not converge, the
-       router keeping about 1,570 markers of its own over the reloaded die. The marker stays in
+       router counting about 1,570 markers of its own over the reloaded die, and 1,563 when
+       given nothing to route. The marker stays in
        the pending list.
      - ``reports/finish.routed.markers.rpt``, ``reports/finish.filled.markers.rpt`` and ``make
        router-markers-test``; sign-off ``routing`` of run r12

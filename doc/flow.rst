@@ -575,8 +575,9 @@ wires; sign-off's routing check, which leaves such markers out, judges them. Giv
 ``net22083`` alone, the router counted 1,570 markers after its first pass over the die
 (24 minutes) and 1,566 after its second, and stopped in its third with DRT-1231 on the ``D`` pin
 of a delay-line flop whose net it had not been given; the stage removed that net's wire too and
-started again, and was stopped. Its own count on the reloaded database stays near the checker's,
-whatever it is given, so rerouting is opt-in. Should the router
+started again, and was stopped. Given nothing to route, the router's first pass over the same reloaded
+database counted 1,563 markers, so its count comes from the reload and not from the net it is
+given, and rerouting is opt-in. Should the router
 stop with DRT-1231 (a pin without an access point) on a net that was not touched, as in run
 r08, that net loses its wire too and the router runs again, at most three times. The reroute
 was tried on ORFS's own ``gcd`` example on this kit, whose five markers (all at tile edges) lay

@@ -87,8 +87,11 @@ not is the marker above. Sign-off's routing check leaves tile-edge markers out. 
        had not been given, as in r08. The
        stage removed that net's wire too and started the router again; stopped two minutes in
 
-The router's own count on the reloaded database thus stays near the checker's 1,148, whatever
-it is given, and does not converge. With the ECO's rerouting round of r08 these are three
+The router's own count on the reloaded database does not depend on what it is given: in an
+analysis session after the run, ``detailed_route -droute_end_iter 1`` on r12's ECO database with
+no wire removed counted 1,563 markers after its one pass over the die (about 25 minutes at 10
+threads), against 1,570 with ``net22083`` removed. The router thus finds its own markers on any
+reload of the routed database and does not converge on them. With the ECO's rerouting round of r08 these are three
 attempts that have not closed the class, so it stays in ``signoff/pending`` with its figure and
 cause. The finish stage now runs the checker and lists its markers in
 ``reports/finish.routed.markers.rpt`` and ``reports/finish.filled.markers.rpt``; routing their
@@ -98,8 +101,8 @@ route stage's.
 Not tried: running the route stage again with the via or pin-access settings of the detailed
 router changed, so that no via lands beside an M2 pin corner; ``detailed_route
 -save_guide_updates`` in the route stage, so that a later reroute reads the guides that the
-router last used (why the router counts about 1,570 markers of its own on the reloaded database
-was not found, and this is only one guess at it).
+router last used (why the router counts about 1,560 markers of its own on any reload of the routed
+database was not found, and this is only one guess at it).
 
 Sign-off figures
 ----------------
