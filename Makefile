@@ -48,9 +48,11 @@ power-sources-check: $(FLOW_DIR)/pdn.odb
 platform-test:
 	tests/setup_platform/run.sh
 
-# the finish stage's parser of the router's checker reports, on good and bad reports
-router-markers-test:
-	tests/router_markers/run.sh
+# the finish stage's parser of the router's checker reports and its splice of
+# a held route's wires, on good and bad inputs (the technology LEF from the
+# platform copy)
+router-markers-test: $(PLATFORM_STAMP)
+	PLATFORM_COPY=$(PLATFORM_COPY) tests/router_markers/run.sh
 
 # the project's own checks
 check: flow-check cases-check reset-x-rtl power-sources-check platform-test router-markers-test

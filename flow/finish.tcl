@@ -9,17 +9,24 @@ set block [ord::get_db_block]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
 # the router's checker over the die, ahead of the fill as in the route stage
-# (flow/router_markers.tcl). Rounds that route the markers' nets again run
-# only with FINISH_REROUTE_ROUNDS above 0: in run r12 the detailed router,
-# given the one net of the one marker inside the tiles, counted 1,570 markers
-# after its first pass over the die (24 minutes) and 1,566 after its second,
-# and stopped in its third with DRT-1231 on the D pin of a delay-line flop
-# whose net it had not been given, as in run r08.
-set reroute_rounds [expr {[info exists ::env(FINISH_REROUTE_ROUNDS)] ? $::env(FINISH_REROUTE_ROUNDS) : 0}]
+# (flow/router_markers.tcl), and rounds that route the nets of the markers
+# inside the tiles again. The held form, the default, routes them in a scratch
+# session with every other net's wires fixed (flow/held_route.py) and puts
+# only their new wires back. The whole form (FINISH_REROUTE_FORM=whole) gives
+# them to the detailed router over this database: in run r12, given the one
+# net of the one marker inside the tiles, it counted 1,570 markers after its
+# first pass over the die (24 minutes) and 1,566 after its second, and
+# stopped in its third with DRT-1231 on the D pin of a delay-line flop whose
+# net it had not been given, as in run r08.
+set reroute_rounds [expr {[info exists ::env(FINISH_REROUTE_ROUNDS)] ? $::env(FINISH_REROUTE_ROUNDS) : 2}]
 if {![string is integer -strict $reroute_rounds] || $reroute_rounds < 0} {
   fail "FINISH_REROUTE_ROUNDS is not a count: $reroute_rounds"
 }
-set markers_left [repair_router_markers finish.routed $reroute_rounds 24]
+set reroute_form [expr {[info exists ::env(FINISH_REROUTE_FORM)] ? $::env(FINISH_REROUTE_FORM) : "held"}]
+if {$reroute_form ni {held whole}} {
+  fail "FINISH_REROUTE_FORM is neither held nor whole: $reroute_form"
+}
+set markers_left [repair_router_markers finish.routed $reroute_rounds 24 $reroute_form]
 puts "finish: $markers_left router markers inside the tiles before fill"
 
 # fill of both flavours, since the placer fills each gap with the implant of
@@ -39,7 +46,7 @@ if {[catch {check_placement -verbose} message]} {
 
 # the checker again with the fill in place, which sign-off reads, and with
 # rerouting allowed one more round where the fill brought markers
-set markers_left [repair_router_markers finish.filled [expr {min(1, $reroute_rounds)}] 24]
+set markers_left [repair_router_markers finish.filled [expr {min(1, $reroute_rounds)}] 24 $reroute_form]
 puts "finish: $markers_left router markers inside the tiles with the fill"
 global_connect
 check_supply_pins

@@ -1,5 +1,7 @@
 # Markers of the detailed router's checker, run afresh over the whole die, and
-# a repair that routes the nets they name again.
+# a repair that routes the nets they name again: held, in a scratch session in
+# which every other net's wires are fixed (route_held, flow/held_route.py), or
+# whole, by the detailed router over this database (route_again).
 #
 # The detailed router counts its markers inside its own workers. In runs r10
 # and r11 its last pass counted none, while the checker run afresh on the
@@ -156,10 +158,183 @@ proc route_again {nets passes drc_report log} {
   fail "router markers: detailed_route stopped with DRT-1231 three times"
 }
 
-# Rounds of check and reroute, at most $rounds reroutes. The summary report
-# gives each round's markers and nets, and the markers left at the end; the
-# sign-off's routing check judges the result.
-proc repair_router_markers {label rounds passes} {
+# The routing layers' adjustments of the route stage, which the held form
+# gives its global router
+set held_route_adjustments {M2 0.6 M3 0.45 M4-M7 0.2}
+
+# The held form: the named nets are routed again in a scratch session in which
+# every other net's wires are fixed special shapes (flow/held_route.py), and
+# their new wires then replace the old ones in this database. Nothing else of
+# the scratch session comes back. Returns the scratch router's marker count.
+proc route_held {nets passes label} {
+  global flow_dir report_dir platform min_signal_layer max_signal_layer min_clock_layer held_route_adjustments
+  set block [ord::get_db_block]
+  set def $flow_dir/$label.held.def
+  set list $report_dir/$label.held.nets
+  set wires $flow_dir/$label.held.wires
+  set log $report_dir/$label.held.log
+  file delete -force $wires
+  write_def $def
+  set out [open $list w]
+  puts $out [join [lsort [dict keys $nets]] \n]
+  close $out
+  set threads $::env(FLOW_THREADS)
+  set command [list [info nameofexecutable] -no_init -no_splash -exit -threads $threads -python \
+    $::env(PROJECT_DIR)/flow/held_route.py $platform $def $list $wires $threads \
+    $min_signal_layer-$max_signal_layer $min_clock_layer-$max_signal_layer $held_route_adjustments $passes]
+  if {[catch {exec {*}$command >& $log} message]} {
+    fail "router markers: the held route's session failed ($message); its log is $log"
+  }
+  if {![file readable $wires]} {
+    fail "router markers: the held route's session wrote no wires ($wires); its log is $log"
+  }
+  set drvs [splice_wires $wires $nets]
+  file delete -force $def
+  return $drvs
+}
+
+# Puts the wires of a held route's file into this database: each named net
+# loses its wire and gets the file's, opcode by opcode. A net of the file that
+# was not asked for, an asked-for net that the file lacks, or any line that is
+# not one of the file's kinds stops the flow.
+proc splice_wires {file nets} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set in [open $file]
+  set lines [split [string trimright [read $in] \n] \n]
+  close $in
+  if {![regexp {^drvs ([0-9]+)$} [lindex $lines 0] -> drvs]} {
+    fail "router markers: $file does not start with the router's marker count"
+  }
+  set done {}
+  set encoder ""
+  set number 1
+  foreach line [lrange $lines 1 end] {
+    incr number
+    set words [regexp -all -inline {\S+} $line]
+    set kind [lindex $words 0]
+    if {$kind eq "net"} {
+      if {$encoder ne "" || [llength $words] != 2} {
+        fail "router markers: $file line $number: a net inside a net: $line"
+      }
+      set name [lindex $words 1]
+      if {![dict exists $nets $name] || $name in $done} {
+        fail "router markers: $file line $number names net $name, which was not asked for or comes twice"
+      }
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      set wire [odb::dbWire_create $net]
+      set encoder [odb::dbWireEncoder]
+      $encoder begin $wire
+      array unset junction
+      set pending_path {}
+      continue
+    }
+    if {$encoder eq ""} {
+      fail "router markers: $file line $number: outside a net: $line"
+    }
+    # a path's rule follows it on a line of its own
+    if {[llength $pending_path] && $kind ne "rule"} {
+      $encoder newPath {*}$pending_path
+      set pending_path {}
+    }
+    switch -- $kind {
+      path {
+        set layer [$tech findLayer [lindex $words 1]]
+        if {[llength $words] != 3 || $layer eq "NULL"} {
+          fail "router markers: $file line $number: not a path: $line"
+        }
+        set pending_path [list $layer [lindex $words 2]]
+      }
+      junction {
+        if {[llength $words] != 4 || ![info exists junction([lindex $words 1])]} {
+          fail "router markers: $file line $number: a junction to no known point: $line"
+        }
+        set pending_path [list $junction([lindex $words 1]) [lindex $words 3]]
+      }
+      rule {
+        set rule [$block findNonDefaultRule [lindex $words 1]]
+        if {![llength $pending_path] || $rule eq "NULL"} {
+          fail "router markers: $file line $number: a rule without a path, or unknown: $line"
+        }
+        $encoder newPath {*}$pending_path $rule
+        set pending_path {}
+      }
+      point {
+        if {[llength $words] != 4} {
+          fail "router markers: $file line $number: not a point: $line"
+        }
+        set junction([lindex $words 1]) [$encoder addPoint [lindex $words 2] [lindex $words 3]]
+      }
+      point_ext {
+        if {[llength $words] != 5} {
+          fail "router markers: $file line $number: not a point with extension: $line"
+        }
+        set junction([lindex $words 1]) [$encoder addPoint [lindex $words 2] [lindex $words 3] [lindex $words 4]]
+      }
+      tech_via {
+        set via [$tech findVia [lindex $words 2]]
+        if {[llength $words] != 3 || $via eq "NULL"} {
+          fail "router markers: $file line $number: an unknown technology via: $line"
+        }
+        set junction([lindex $words 1]) [$encoder addTechVia $via]
+      }
+      via {
+        set via [$block findVia [lindex $words 2]]
+        if {[llength $words] != 3 || $via eq "NULL"} {
+          fail "router markers: $file line $number: a via that this database lacks: $line"
+        }
+        set junction([lindex $words 1]) [$encoder addVia $via]
+      }
+      rect {
+        if {[llength $words] != 5} {
+          fail "router markers: $file line $number: not a patch: $line"
+        }
+        $encoder addRect {*}[lrange $words 1 4]
+      }
+      iterm {
+        set inst [$block findInst [lindex $words 1]]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [lindex $words 2]]}]
+        if {[llength $words] != 3 || $iterm eq "NULL"} {
+          fail "router markers: $file line $number: an unknown pin: $line"
+        }
+        $encoder addITerm $iterm
+      }
+      bterm {
+        set bterm [$block findBTerm [lindex $words 1]]
+        if {[llength $words] != 2 || $bterm eq "NULL"} {
+          fail "router markers: $file line $number: an unknown port: $line"
+        }
+        $encoder addBTerm $bterm
+      }
+      end {
+        $encoder end
+        set encoder ""
+        lappend done $name
+      }
+      default {
+        fail "router markers: $file line $number not understood: $line"
+      }
+    }
+  }
+  if {$encoder ne ""} {
+    fail "router markers: $file ends inside net $name"
+  }
+  foreach name [dict keys $nets] {
+    if {$name ni $done} {
+      fail "router markers: $file has no wire for net $name"
+    }
+  }
+  return $drvs
+}
+
+# Rounds of check and reroute, at most $rounds reroutes, each in the given form:
+# held (route_held) or whole (route_again). The summary report gives each
+# round's markers and nets, and the markers left at the end; the sign-off's
+# routing check judges the result.
+proc repair_router_markers {label rounds passes {form held}} {
   global report_dir
   set block [ord::get_db_block]
   set summary [open $report_dir/$label.markers.rpt w]
@@ -191,7 +366,13 @@ proc repair_router_markers {label rounds passes} {
       break
     }
     set start [clock seconds]
-    set drvs [route_again $nets $passes $report_dir/$label.reroute$round.drc.rpt $report_dir/$label.reroute$round.log]
+    if {$form eq "held"} {
+      set drvs [route_held $nets $passes $label.reroute$round]
+    } elseif {$form eq "whole"} {
+      set drvs [route_again $nets $passes $report_dir/$label.reroute$round.drc.rpt $report_dir/$label.reroute$round.log]
+    } else {
+      fail "router markers: no reroute form $form"
+    }
     puts "router markers: round $round routed [dict size $nets] nets again in\
           [expr {[clock seconds] - $start}] s, the router counting $drvs markers"
     puts $summary "$counts [dict size $nets] $drvs"

@@ -41,6 +41,67 @@ grep -q 'line 3 not understood' "$out/log" || { echo "router_markers: unparsed: 
 expect truncated "$here/truncated.rpt" fail
 expect missing "$here/no_such.rpt" fail
 
+# The held route's wire files (flow/router_markers.tcl, splice_wires): a good
+# file gives both nets their wires, opcode by opcode; a line of no known kind,
+# a patch short of an offset, an unknown via, a junction to no known point, a
+# net that was not asked for, a net left out, a file cut off inside a net and
+# one without the router's count stop it.
+tech_lef=${PLATFORM_COPY:-$PROJECT_DIR/build/platform/asap7}/lef/asap7_tech_1x_201209.lef
+[ -r "$tech_lef" ] || { echo "router_markers: no technology LEF $tech_lef"; exit 1; }
+
+splice() {
+  TECH_LEF=$tech_lef WIRES=$1 DEF_OUT=$out/splice.def openroad -no_init -no_splash -exit "$here/splice.tcl" > "$out/log" 2>&1
+}
+
+expect_splice() {
+  local name=$1 want=$2 message=$3
+  rm -f "$out/splice.def"
+  if splice "$here/wires/$name.wires"; then got=pass; else got=fail; fi
+  if [ "$got" != "$want" ]; then
+    echo "router_markers: wires $name $got, expected $want"; cat "$out/log"; failed=1
+  elif [ -n "$message" ] && ! grep -qF -- "$message" "$out/log"; then
+    echo "router_markers: wires $name failed without '$message'"; cat "$out/log"; failed=1
+  else
+    echo "router_markers: wires $name $got as expected"
+  fi
+}
+
+expect_splice good pass ""
+sed -n '/^NETS/,/^END NETS/p' "$out/splice.def" > "$out/nets.def"
+if ! diff -u "$here/wires/good.nets.def" "$out/nets.def"; then
+  echo "router_markers: wires good: the nets' DEF differs"; failed=1
+fi
+expect_splice unparsed fail "line 10 not understood: wobble 1 2"
+expect_splice short_patch fail "not a patch"
+expect_splice unknown_via fail "an unknown technology via"
+expect_splice bad_junction fail "a junction to no known point"
+expect_splice other_net fail "names net n3, which was not asked for"
+expect_splice one_net fail "has no wire for net n2"
+expect_splice cut fail "ends inside net n2"
+expect_splice no_count fail "does not start with the router's marker count"
+
+# The held route's own session stops, with its status, on a net that the
+# design lacks and on an empty list
+held() {
+  openroad -no_init -no_splash -exit -python "$PROJECT_DIR/flow/held_route.py" "$(dirname "$(dirname "$tech_lef")")" \
+    "$out/splice.def" "$1" "$out/held.wires" 1 M2-M7 M4-M7 "M2 0.6" 1 > "$out/log" 2>&1
+}
+expect_held() {
+  local name=$1 list=$2 message=$3
+  if held "$list"; then
+    echo "router_markers: held route $name passed, expected to fail"; cat "$out/log"; failed=1
+  elif ! grep -qF -- "$message" "$out/log"; then
+    echo "router_markers: held route $name failed without '$message'"; cat "$out/log"; failed=1
+  else
+    echo "router_markers: held route $name fail as expected"
+  fi
+}
+splice "$here/wires/good.wires" || { echo "router_markers: no DEF for the held route's tests"; failed=1; }
+echo n9 > "$out/missing.nets"
+expect_held missing_net "$out/missing.nets" "net n9 is not in"
+: > "$out/empty.nets"
+expect_held no_net "$out/empty.nets" "no net named in"
+
 rm -rf "$out"
 if [ "$failed" -ne 0 ]; then
   echo "router_markers: FAIL"
