@@ -13,7 +13,7 @@ BACKEND_INPUTS = $(COMMON_INPUTS) flow/backend.tcl flow/shift.tcl $(FUNC_SDC) $(
 scan_INPUTS = $(BACKEND_INPUTS) $(FLOW_DIR)/place.odb
 cts_INPUTS = $(BACKEND_INPUTS) scripts/clock_report.tcl flow/clock_balance.tcl flow/scan_order.tcl $(FLOW_DIR)/scan.odb
 route_INPUTS = $(BACKEND_INPUTS) $(FLOW_DIR)/cts.odb
-finish_INPUTS = $(BACKEND_INPUTS) scripts/clock_report.tcl scripts/hold_report.tcl flow/router_markers.tcl flow/held_route.py $(FLOW_DIR)/eco.odb
+finish_INPUTS = $(BACKEND_INPUTS) scripts/clock_report.tcl scripts/hold_report.tcl flow/router_markers.tcl flow/router_check.tcl flow/held_route.py $(FLOW_DIR)/eco.odb
 
 scan_BEFORE = $(FLOW_DIR)/place.odb
 cts_BEFORE = $(FLOW_DIR)/scan.odb

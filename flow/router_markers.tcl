@@ -330,6 +330,28 @@ proc splice_wires {file nets} {
   return $drvs
 }
 
+# The checker over the die of this database as it stands, in a session of
+# its own (flow/router_check.tcl), since the checker in this session would
+# keep the wires of its first call. The report is removed first, so that a
+# session that fails cannot leave an old one to be read.
+proc run_checker {file label} {
+  global flow_dir report_dir min_signal_layer max_signal_layer min_clock_layer
+  set db $flow_dir/$label.check.odb
+  set log $report_dir/$label.check.log
+  file delete -force $file
+  write_db $db
+  set ::env(CHECK_DB) $db
+  set ::env(CHECK_REPORT) $file
+  set ::env(CHECK_SIGNAL_LAYERS) $min_signal_layer-$max_signal_layer
+  set ::env(CHECK_CLOCK_LAYERS) $min_clock_layer-$max_signal_layer
+  set command [list [info nameofexecutable] -no_init -no_splash -exit -threads $::env(FLOW_THREADS) \
+    $::env(PROJECT_DIR)/flow/router_check.tcl]
+  if {[catch {exec {*}$command >& $log} message]} {
+    fail "router markers: the checker's session failed ($message); its log is $log"
+  }
+  file delete -force $db
+}
+
 # Rounds of check and reroute, at most $rounds reroutes, each in the given form:
 # held (route_held) or whole (route_again). The summary report gives each
 # round's markers and nets, and the markers left at the end; the sign-off's
@@ -342,7 +364,7 @@ proc repair_router_markers {label rounds passes {form held}} {
   for {set round 0} {1} {incr round} {
     set file $report_dir/$label.markers$round.rpt
     set start [clock seconds]
-    drt::check_drc -output_file $file
+    run_checker $file $label.round$round
     set found [read_router_markers $file]
     set markers {}
     set edges 0

@@ -50,12 +50,12 @@ tech_lef=${PLATFORM_COPY:-$PROJECT_DIR/build/platform/asap7}/lef/asap7_tech_1x_2
 [ -r "$tech_lef" ] || { echo "router_markers: no technology LEF $tech_lef"; exit 1; }
 
 splice() {
-  TECH_LEF=$tech_lef WIRES=$1 DEF_OUT=$out/splice.def openroad -no_init -no_splash -exit "$here/splice.tcl" > "$out/log" 2>&1
+  TECH_LEF=$tech_lef WIRES=$1 DEF_OUT=$out/splice.def ODB_OUT=$out/splice.odb openroad -no_init -no_splash -exit "$here/splice.tcl" > "$out/log" 2>&1
 }
 
 expect_splice() {
   local name=$1 want=$2 message=$3
-  rm -f "$out/splice.def"
+  rm -f "$out/splice.def" "$out/splice.odb"
   if splice "$here/wires/$name.wires"; then got=pass; else got=fail; fi
   if [ "$got" != "$want" ]; then
     echo "router_markers: wires $name $got, expected $want"; cat "$out/log"; failed=1
@@ -79,6 +79,44 @@ expect_splice other_net fail "names net n3, which was not asked for"
 expect_splice one_net fail "has no wire for net n2"
 expect_splice cut fail "ends inside net n2"
 expect_splice no_count fail "does not start with the router's marker count"
+
+# The checker's own session (flow/router_check.tcl) reads the database's
+# wires as they stand: two nets spliced onto one M2 track give one short
+# between them, and the same nets a track apart give none. It stops on a
+# missing database and on a missing setting.
+check() {
+  CHECK_DB=$1 CHECK_REPORT=$out/check.rpt CHECK_SIGNAL_LAYERS=M2-M7 CHECK_CLOCK_LAYERS=M4-M7 \
+    openroad -no_init -no_splash -exit "$PROJECT_DIR/flow/router_check.tcl" > "$out/check.log" 2>&1
+}
+for case in short:1 apart:0; do
+  name=${case%:*} want=${case#*:}
+  rm -f "$out/check.rpt"
+  if splice "$here/wires/$name.wires" && check "$out/splice.odb" && parse "$out/check.rpt"; then
+    if grep -qx "markers $want" "$out/log" &&
+       { [ "$want" = 0 ] || { grep -qF 'marker Short | M2 | ' "$out/log" && grep -qF '| n1 n2 |' "$out/log"; }; }; then
+      echo "router_markers: checker on $name: $want markers as expected"
+    else
+      echo "router_markers: checker on $name: not $want markers"; cat "$out/log"; failed=1
+    fi
+  else
+    echo "router_markers: checker on $name did not run"; cat "$out/log" "$out/check.log"; failed=1
+  fi
+done
+if check "$out/no_such.odb"; then
+  echo "router_markers: checker passed on a missing database"; failed=1
+elif ! grep -qF 'no database' "$out/check.log"; then
+  echo "router_markers: checker failed on a missing database without saying so"; cat "$out/check.log"; failed=1
+else
+  echo "router_markers: checker on a missing database fail as expected"
+fi
+if CHECK_DB=$out/splice.odb CHECK_REPORT=$out/check.rpt CHECK_SIGNAL_LAYERS=M2-M7 \
+    openroad -no_init -no_splash -exit "$PROJECT_DIR/flow/router_check.tcl" > "$out/check.log" 2>&1; then
+  echo "router_markers: checker passed without its clock layers"; failed=1
+elif ! grep -qF 'CHECK_CLOCK_LAYERS is not set' "$out/check.log"; then
+  echo "router_markers: checker failed without its clock layers without saying so"; cat "$out/check.log"; failed=1
+else
+  echo "router_markers: checker without its clock layers fail as expected"
+fi
 
 # The held route's own session stops, with its status, on a net that the
 # design lacks and on an empty list

@@ -1,6 +1,7 @@
 # puts a held route's wire file into a small database of two nets with the
-# flow's splice_wires and writes the nets as DEF; the flow's fail stops with
-# exit 1
+# flow's splice_wires and writes the nets as DEF and, with tracks and a
+# global-routing grid for the router's checker, as a database; the flow's
+# fail stops with exit 1
 proc fail {message} {
   puts stderr "FLOW ERROR: $message"
   exit 1
@@ -18,3 +19,14 @@ foreach name {n1 n2} {
 }
 puts "drvs [splice_wires $::env(WIRES) $nets]"
 write_def $::env(DEF_OUT)
+foreach layer [[$db getTech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  set grid [odb::dbTrackGrid_create $block $layer]
+  set pitch [$layer getPitch]
+  $grid addGridPatternX 0 [expr {10000 / $pitch}] $pitch
+  $grid addGridPatternY 0 [expr {10000 / $pitch}] $pitch
+}
+set gcells [odb::dbGCellGrid_create $block]
+$gcells addGridPatternX 0 17 570
+$gcells addGridPatternY 0 17 570
+write_db $::env(ODB_OUT)
