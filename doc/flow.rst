@@ -430,9 +430,10 @@ The back-end stages run on 8 threads, the route, ECO and finish stages on 12, an
        flavour swaps of logic and clock cells that change no wire (see below); a rerouting round only with
        ``ECO_REROUTE=1``
    * - ``finish``
-     - the router's checker over the die before and after the fill, its markers listed (their
-       nets routed again only with ``FINISH_REROUTE_ROUNDS``, see below); final checks, ``final.odb``, ``final.def``, ``final.v`` and ``final.gds`` from the
-       ECO database
+     - the router's checker over the die before and after the fill, each time in a session of
+       its own; the nets of markers inside its tiles routed again with every other net's wires
+       held (see below); final checks, ``final.odb``, ``final.def``, ``final.v`` and
+       ``final.gds`` from the ECO database
 
 The tree builder balances the branches of a gated tree coarsely. In run r05 one branch of the
 free-running tree clocked the input port registers up to 78 ps after the mean, and in run r04
@@ -556,36 +557,55 @@ buffer in the shift session would avoid the first cause at its source, but a cha
 every stage from scan, so it is left to the next full run.
 
 The detailed router counts its markers inside its own workers, and its count can miss one that
-its checker, run afresh over the die, finds. In runs r10 and r11 the last pass counted none,
+its checker, run afresh over the die, finds. In runs r10 to r12 the last pass counted none,
 and sign-off's routing check found one M2 corner-spacing marker on ``net22083``, a ``scan_en``
-tree net into 44 scan-enable pins: in r12 the marker was read as the M2 enclosure of one of the
-net's ``VIA23`` 8 nm beside and 18 nm above the corner of the net's own M2 ``SE`` pin on an
-``SDFHx1``, against M2's 20 nm corner spacing. The finish stage therefore runs the checker
-(``drt::check_drc``) over the die ahead of the fill and again with the fill in place, and lists
-its markers (``flow/router_markers.tcl``). With ``FINISH_REROUTE_ROUNDS`` above 0 it also
-removes the wires of every signal net that a marker inside the tiles names, routes them again
-with the database's guides and checks again, that many rounds ahead of the fill and one with it;
-by default it does not, for the reason below. A whole-die check also reports false markers at the edges of its tiles, which
-are seven global-routing cells (3.99 um) square. On r12's ECO database it reported 1,148
-markers; 1,147 lay within 0.05 um of a tile edge, and the one that did not was sign-off's marker
-of r10 and r11. A first form of the repair routed all 392 nets named by the 1,148 again, and the
-router stood at 2,035 markers six tenths through its first pass over the die when it was
-stopped. Markers at tile edges are therefore counted and listed, and their nets keep their
-wires; sign-off's routing check, which leaves such markers out, judges them. Given
-``net22083`` alone, the router counted 1,570 markers after its first pass over the die
-(24 minutes) and 1,566 after its second, and stopped in its third with DRT-1231 on the ``D`` pin
-of a delay-line flop whose net it had not been given; the stage removed that net's wire too and
-started again, and was stopped. Given nothing to route, the router's first pass over the same reloaded
-database counted 1,563 markers, so its count comes from the reload and not from the net it is
-given, and rerouting is opt-in. Should the router
-stop with DRT-1231 (a pin without an access point) on a net that was not touched, as in run
-r08, that net loses its wire too and the router runs again, at most three times. The reroute
-was tried on ORFS's own ``gcd`` example on this kit, whose five markers (all at tile edges) lay
-on three nets: one round routed them again in 25 to 34 s and the second check found none. The
-summaries are ``reports/finish.routed.markers.rpt`` and ``reports/finish.filled.markers.rpt``;
-markers left over are reported, not repaired by hand. ``make router-markers-test`` (part of
-``make test``) runs the report parser on a good, an empty, an unparsed, a cut-off and a missing
-report; it was seen to fail with the parser made to skip unparsed lines.
+tree net into 44 scan-enable pins: the M2 enclosure of one of the net's ``VIA23`` ends 8 nm
+beside and 18 nm above the corner of the net's own M2 ``SE`` pin on an ``SDFHx1``, against M2's
+20 nm corner spacing. The finish stage therefore runs the checker (``drt::check_drc``) over the
+die ahead of the fill and again with the fill in place, lists its markers and routes the nets of
+the markers inside the checker's tiles again (``flow/router_markers.tcl``), at most
+``FINISH_REROUTE_ROUNDS`` rounds (2 by default) ahead of the fill and one with it.
+
+A whole-die check also reports false markers at the edges of its tiles, which are seven
+global-routing cells (3.99 um) square. On r12's ECO database it reported 1,148 markers; 1,147 lay
+within 0.05 um of a tile edge, and the one that did not was sign-off's marker. Markers at tile
+edges are counted and listed, and their nets keep their wires; sign-off's routing check, which
+leaves such markers out, judges them.
+
+Two things decide how the nets are routed again:
+
+- The detailed router counts markers of its own on any reload of the routed database. Given
+  ``net22083`` alone over the whole die (the ``whole`` form, ``FINISH_REROUTE_FORM=whole``), it
+  counted 1,570 markers after its first pass (24 minutes) and 1,566 after its second, and stopped
+  in its third with DRT-1231 on the ``D`` pin of a delay-line flop whose net it had not been
+  given (run r12); given nothing to route, its first pass over the same database counted 1,563.
+  Given all 392 nets that the 1,148 markers name, it stood at 2,035 markers six tenths through its
+  first pass. The default ``held`` form (``flow/held_route.py``) therefore writes the database as
+  DEF and reads it into a scratch session in which every other net becomes a special net whose
+  wires are fixed shapes, which the router neither routes nor repairs. Global and detailed routing
+  there route the named nets alone, around those shapes; their new wires are written as wire
+  opcodes and put into the finish stage's database in place of the old ones (``splice_wires``),
+  and nothing else of the scratch session comes back.
+- The checker keeps the router's copy of the design from its first call in a session and does not
+  read wires changed after it: in a trial of the held form on r12's ECO database, a second check
+  in the same session still reported the marker of ``net22083``'s old via, which a check in a new
+  session on the spliced database no longer found. Every check therefore runs in a session of
+  its own on the database as it stands (``flow/router_check.tcl``), which also keeps the
+  checker's memory (about 34 GB on this die) out of the finish stage's session.
+
+In that trial (r12's ECO database, 12 threads), the first check found 1,148 markers with one
+inside the tiles; the held route of ``net22083`` took 34 s, its router counting no marker; and the
+second check found 1,147, all at tile edges. Should the whole form's router stop with DRT-1231
+(a pin without an access point) on a net that was not touched, as in run r08, that net loses its
+wire too and the router runs again, at most three times. The summaries are
+``reports/finish.routed.markers.rpt`` and ``reports/finish.filled.markers.rpt``; markers left over
+are reported, not repaired by hand. ``make router-markers-test`` (part of ``make test``) runs the
+report parser on a good, an empty, an unparsed, a cut-off and a missing report; the splice on a
+good wire file, whose nets' DEF it compares with the expected lines, and on eight bad ones; the
+checker's session on two spliced nets on one M2 track (one short) and a track apart (none), and
+on a missing database and setting; and the held route's session on a net that the design lacks
+and on an empty list. It was seen to fail with the parser made to skip unparsed lines, and with
+the splice made to take a net that was not asked for and a patch short of an offset.
 
 Global routing keeps 60% of M2 and 45% of M3 in reserve, and 20% above. With a flat 25% the
 router's markers after its first pass in run r04 lay on M2 and M3 for about three quarters,
