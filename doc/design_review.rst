@@ -209,12 +209,15 @@ it. Bench runs are named by their ``+test`` plusarg.
        M2 corner-spacing marker on ``net22083``, a ``scan_en`` tree net, where a via's M2
        enclosure ends 8 nm beside and 18 nm above the corner of the net's own M2 pin.
      - moderate
-     - Open. The finish stage runs the router's checker over the die before and after the fill
-       and lists its markers, setting aside those within 0.05 um of the checker's tile edges
-       (1,147 of 1,148 on r12's ECO database; the one inside is sign-off's marker). Routing the
-       named nets again is opt-in (``FINISH_REROUTE_ROUNDS``): in r12 it did not converge, the
-       router counting about 1,570 markers of its own over the reloaded die, and 1,563 when
-       given nothing to route. The marker stays in
-       the pending list.
+     - The finish stage runs the router's checker over the die before and after the fill, each
+       time in a session of its own on the database as it stands, and sets aside markers within
+       0.05 um of the checker's tile edges (1,147 of 1,148 on the ECO database of r12 and r13).
+       The nets of the markers inside are routed again in a scratch session in which every other
+       net's wires are fixed special shapes, and only their new wires are put back: the router
+       over the whole reloaded die had counted about 1,570 markers of its own (1,563 when given
+       nothing to route) and not converged. A second finding came with it: the checker keeps the
+       wires of its first call in a session, so a check after the splice in the same session
+       still reported the old via. In run r13 the held route of ``net22083`` took 33 s and the
+       checks after it found 1,147 markers, all at tile edges.
      - ``reports/finish.routed.markers.rpt``, ``reports/finish.filled.markers.rpt`` and ``make
-       router-markers-test``; sign-off ``routing`` of run r12
+       router-markers-test``; sign-off ``routing`` of run r13
