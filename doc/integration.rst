@@ -6,16 +6,16 @@ the traffic manager against its east edge. It is a flat hard block of 179.604 x 
 ASAP7, clocked by ``core_clk`` at 850 MHz, with eight SRAM macros inside. This document gives what
 the chip needs beyond the port behaviour of *Terryn-SPP interface*.
 
-The block is not signed off. Its figures come from runs r06 (commit 75a149d), r07 (flow at
-0893f0d and c263bce), r08 (flow at 5e67c49) and r12 (flow at 72a3d7d), all on the RTL of
-c419d0e with the same outline, pins, grid and placement; each figure names its run. Run r12 is
-the closing run: it rebuilt every stage from an empty build folder and repeated the figures of
-r11 (flow at 3b95b5e), whose ECO stage had taken r10's routed database through flavour changes
-of cells and no wire. Its sign-off passed timing, slew and every other check but one router-rule
-marker (see Open items). The clock figures below come from ``scripts/integration_figures.sh``
-on r12's final database and SPEF, one corner per session, and equal r11's; figures whose source
-reads *clock_report on the r06 database* or *r07 database* were measured the same way on that
-run's final database.
+The block is signed off: run r13 (flow at 8606e85), a ``make signoff`` from an empty build folder,
+ended in ``SIGNOFF PASS`` with 27 checks passed and none failed. Its figures come from runs r06
+(commit 75a149d), r07 (flow at 0893f0d and c263bce), r08 (flow at 5e67c49) and r13, all on the
+RTL of c419d0e with the same outline, pins, grid and placement; each figure names its run. Run
+r13 rebuilt every stage and repeated the ECO database of r12 (flow at 72a3d7d) byte for byte;
+its finish stage then routed one ``scan_en`` tree net again to clear the one router-rule marker
+that r10 to r12 had left. The clock figures below come from ``scripts/integration_figures.sh``
+on r13's final database and SPEF, one corner per session, and equal r12's and r11's; figures
+whose source reads *clock_report on the r06 database* or *r07 database* were measured the same
+way on that run's final database.
 
 Outline and pins
 ----------------
@@ -115,8 +115,8 @@ Clock
 ``core_clk`` is the block's only clock root. In shift mode the chip's clock controller drives the
 100 MHz scan clock on the same pin, and the block has no clock multiplexer. The table gives the
 insertion delay from the pin to the clock pins of the 14,313 registers, with the SRAM clock pins
-apart. Source: clock_report on the r12 database (``scripts/integration_figures.sh``), equal to
-r11's.
+apart. Source: clock_report on the r13 database (``scripts/integration_figures.sh``), equal to
+r11's and r12's.
 
 .. list-table::
    :header-rows: 1
@@ -148,15 +148,15 @@ r11's.
 
 All but the last column are taken under sign-off's conditions. The pin is driven by the constraints'
 ``BUFx2_ASAP7_75t_R``, every cell and wire carries the 5% early and late derate, and the wires are
-the extracted SPEF of r12. The earliest register comes from the early analysis and the latest from
+the extracted SPEF of r13. The earliest register comes from the early analysis and the latest from
 the late one. The midpoint of the two means (411.9 ps at SS, 297.7 ps at TT and 234.8 ps at FF)
 is the arrival from which the port budgets count, and the chip's tree should be balanced to it.
 
 The last column drops the driver and the derate, which is how the Liberty models of the hand-off
-views carry the tree. In r12 their clock tree paths (rising edge) run from 265.4 to 388.4 ps at
+views carry the tree. In r13 their clock tree paths (rising edge) run from 265.4 to 388.4 ps at
 the slow corner and from 163.9 to 248.4 ps at the fast one, where the earliest pin is an SRAM clock
 pin. A chip flow that adds its own driver at the pin should start from this column. The
-``core_clk`` pin presents 18.9 fF in the slow model of r12 and 19.4 fF in the fast one.
+``core_clk`` pin presents 18.9 fF in the slow model of r13 and 19.4 fF in the fast one.
 
 Reset
 -----
@@ -338,27 +338,14 @@ dropped Liberty pin and a setup figure shifted by 2 ps.
 Open items
 ----------
 
-Sign-off of r12 ended in ``SIGNOFF OPEN``: 26 checks passed, and the one router-rule marker
-below, which is on the pending list, failed. Setup and hold pass at every corner (+4.34 ps at SS,
-+4.45 ps at FF).
+Sign-off of r13 ended in ``SIGNOFF PASS``: every check passed, and nothing stands on the pending
+list. Setup and hold pass at every corner (+4.34 ps at SS, +4.45 ps at FF). The input ports met
+hold in r07 to r13, which the misses of r06 at ``in_empty[4]`` and ``scan_in[14]`` (-9.08 and
+-1.08 ps at FF) had not. Releases 1.0 and 1.1, from the databases of r11 and r12, carried one M2
+corner-spacing marker on ``net22083``, a ``scan_en`` tree net inside the block, and were not
+signed off; r13's database has none.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Figure
-     - Where
-   * - routing rules
-     - 1 M2 corner-spacing marker
-     - ``net22083``, a ``scan_en`` tree net into 44 scan-enable pins, at 73.5, 258.2 um: a via's
-       M2 enclosure 8 nm beside and 18 nm above the corner of the net's own M2 scan-enable pin
-       on an ``SDFHx1``, against 20 nm
-
-The net is inside the block and reaches no port; it matters in shift mode only. The input ports
-met hold in r07 to r12, which the misses of r06 at ``in_empty[4]`` and ``scan_in[14]`` (-9.08
-and -1.08 ps at FF) had not.
-
-The following were not checked in r06 to r12:
+The following were not checked in r06 to r13:
 
 - DRC ran on 98 of the 486 windows of the die, and the SRAMs entered DRC and LVS as their LEF
   pins.

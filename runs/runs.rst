@@ -142,3 +142,14 @@ placed design with macros, taps and repair buffers.
        edges
      - 24,453
      - :doc:`r12_router_markers`
+   * - r13
+     - c419d0e, ``TLV_MAX`` 4, flow 8606e85
+     - synthesis to sign-off in a clean clone with an empty build (ECO database equal to r12's),
+       finish stage with the held reroute; ``SIGNOFF PASS``
+     - +4.34 (extracted, sign-off)
+     - 0
+     - +4.45 at FF (sign-off)
+     - 0
+     - 0 router markers; 0 in sign-off, 1,147 at the checker's tile edges
+     - 24,453
+     - :doc:`r13_held_reroute`

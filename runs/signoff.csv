@@ -18,4 +18,4 @@ terryn_spp,power_mw,56.1925
 terryn_spp,setup_slack_ns,0.004337
 terryn_spp,synth_cells,68689
 terryn_spp,timed_endpoints,58958
-terryn_spp,wire_length_um,869219
+terryn_spp,wire_length_um,869220

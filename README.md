@@ -8,24 +8,19 @@ outer lengths and checksums true, and sends the packet to the traffic manager at
 of 14 cycles. Configuration packets from the CPU port write and read its tables in band. It is one
 flat block on ASAP7 with RVT and LVT cells only (no SLVT), at 850 MHz, with eight SRAM macros.
 
-<img src="runs/r12_layout.png" width="240" alt="routed design, run r12">
+<img src="runs/r13_layout.png" width="240" alt="routed design, run r13">
 
-The design is **not signed off**. Run r12, a `make signoff SIGNOFF_ARGS=--record` in a fresh
-clone with an empty build folder (flow at 72a3d7d), ended in `SIGNOFF OPEN`: 26 checks passed,
-and the one that failed, routing, is the one row of `signoff/pending`:
-
-- routing: one M2 corner-spacing marker on `net22083`, a `scan_en` tree net. The M2 enclosure
-  of one of its vias ends 8 nm beside and 18 nm above the corner of the same net's M2 scan-enable
-  pin on an `SDFHx1`, against 20 nm. The detailed router's last pass counted no marker. Three
-  attempts to route the net again did not complete: the ECO's rerouting round (r08) and two forms
-  of the finish stage's reroute in r12, in which the router, working over the whole die, kept
-  about 1,570 markers of its own and stopped on a pin access error. See
-  `runs/r12_router_markers.rst`.
+The design is **signed off**. Run r13, a `make signoff SIGNOFF_ARGS=--record` in a fresh clone
+with an empty build folder (flow at 8606e85), ended in `SIGNOFF PASS`: 27 checks passed, none
+failed, and `signoff/pending` is empty; every own check passed on the final netlist and database.
+`signoff run signoff/terryn_spp.toml --release` on the same database then gave `SIGNOFF PASS`
+(28 passed, the record check among them).
+See `runs/r13_held_reroute.rst`.
 
 Setup and hold pass at every corner and in both modes: +4.34 ps at SS and +4.45 ps at FF on
-extracted wires. r12 rebuilt every stage on a new machine and repeated r11's figures; its finish
-stage now runs the router's checker over the die before and after the fill and lists what it
-finds (1,148 markers, of which 1,147 at the checker's tile edges, which sign-off leaves out).
+extracted wires. The last open check of r10 to r12, one M2 corner-spacing marker on a `scan_en`
+tree net, was closed in the finish stage: the net is routed again in a scratch session in which
+every other net's wires are held fixed, and only its new wires come back (`flow/held_route.py`).
 
 The RTL is frozen at c419d0e: 68,697 synthesized cells, 9,261 um2 of cells and 21,653 um2 with
 the macros. The outline is fixed at the figures of that freeze. Later RTL changes need a reason
@@ -33,32 +28,32 @@ from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from run r12 (`runs/r12_router_markers.rst`): RTL c419d0e, flow at 72a3d7d. Timing is
+Figures come from run r13 (`runs/r13_held_reroute.rst`): RTL c419d0e, flow at 8606e85. Timing is
 sign-off's, on extracted wires.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| core_clk | 1.176 ns (850 MHz) at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | setup +4.34 ps at SS; +330 ps at TT, +414 ps at FF | sign-off, r12 |
-| hold | 8 ps uncertainty, every corner | +4.45 ps at FF, +12.3 ps at TT, +18.1 ps at SS, func and shift | sign-off, r12 |
-| scan_clk | 100 MHz, shift mode | setup +279 ps at SS, hold as func; 16 chains of 894 or 895 flops; shift simulation passes through every chain of the final netlist | sign-off and `scripts/scan_shift.sh`, r12 |
-| Port budgets | 470 ps in, 590 ps out, from the mean clock arrival | port registers within 31.0 ps of the mean in func, 33.3 ps in shift (limit 58.8) | sign-off, r12 |
-| Clock slew | 60 ps at TT | 45.4 ps | sign-off, r12 |
-| Signal slew | Liberty's 320 ps | 277.1 ps at SS, no pin over; TT and FF pass | sign-off, r12 |
-| Latency | at most 15 cycles | 14 cycles | sign-off goals, r12 |
-| Throughput | a packet every second cycle | 500 packets per 1,000 cycles | sign-off goals, r12 |
-| Die area | at most 48,100 um2 | 48,008 um2 (179.604 x 267.30 um) | sign-off goals, r12 |
-| Size | about 50,000 cells | 68,689 synthesized cells at `TLV_MAX` 4; 81,638 placed, 24,453 um2 with the macros | sign-off, r12 |
-| Outline | 1.5:1, 48% starting utilization | 175.284 x 262.98 um core, 1.500, 47.78%; 53.5% after routing | r12 |
-| Edges | ingress west, egress east, reset and test north | pass | `scripts/check_floorplan.py`, r12 |
-| Layers | signals M2 to M7, M8 and M9 power | 869,218 um of wire; the router's last pass counted 0 markers, sign-off's rule check finds 1 (M2 corner spacing) | sign-off routing, r12, open |
-| DRC and LVS | the kit's deck | DRC passes on the windows that sign-off drew; LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-off, r12 |
-| SLVT | none in any netlist or database | 0 in every netlist and database, the ECO's included | `scripts/count_slvt.py`, r12 |
-| Power | workload window | 56.2 mW, 21.7 mW of it in the macros | sign-off, r12 |
-| Static IR drop | at most 3% per rail | 1.15% (8.06 mV) on VDD, 0.75% on VSS | sign-off, r12 |
-| Idle power | standard cells at most 15% of the workload's | 9.43% (2.589 mW idle against 27.446 mW busy) | `scripts/idle_power.sh`, r12 |
-| Hand-off views | pins, ports and port timing agree with the database | pass: LEF pins as the database's, Liberty pins as the netlist's, setup and hold within 0.01 ps of flat timing, clock to output within 2 ps; the bad views fail | `scripts/check_views.py` and `tests/views/bad_views.py`, r12 |
-| Bench coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, r12 and CI |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 100% overall, 90% in control | sign-off mutants, r12 |
+| core_clk | 1.176 ns (850 MHz) at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | setup +4.34 ps at SS; +330 ps at TT, +414 ps at FF | sign-off, r13 |
+| hold | 8 ps uncertainty, every corner | +4.45 ps at FF, +12.3 ps at TT, +18.1 ps at SS, func and shift | sign-off, r13 |
+| scan_clk | 100 MHz, shift mode | setup +279 ps at SS, hold as func; 16 chains of 894 or 895 flops; shift simulation passes through every chain of the final netlist | sign-off and `scripts/scan_shift.sh`, r13 |
+| Port budgets | 470 ps in, 590 ps out, from the mean clock arrival | port registers within 31.0 ps of the mean in func, 33.3 ps in shift (limit 58.8) | sign-off, r13 |
+| Clock slew | 60 ps at TT | 45.4 ps | sign-off, r13 |
+| Signal slew | Liberty's 320 ps | 277.1 ps at SS, no pin over; TT and FF pass | sign-off, r13 |
+| Latency | at most 15 cycles | 14 cycles | sign-off goals, r13 |
+| Throughput | a packet every second cycle | 500 packets per 1,000 cycles | sign-off goals, r13 |
+| Die area | at most 48,100 um2 | 48,008 um2 (179.604 x 267.30 um) | sign-off goals, r13 |
+| Size | about 50,000 cells | 68,689 synthesized cells at `TLV_MAX` 4; 81,638 placed, 24,453 um2 with the macros | sign-off, r13 |
+| Outline | 1.5:1, 48% starting utilization | 175.284 x 262.98 um core, 1.500, 47.78%; 53.5% after routing | r13 |
+| Edges | ingress west, egress east, reset and test north | pass | `scripts/check_floorplan.py`, r13 |
+| Layers | signals M2 to M7, M8 and M9 power | 869,220 um of wire; 0 rule violations, 0 shorts, 0 opens | sign-off routing, r13 |
+| DRC and LVS | the kit's deck | DRC passes on the windows that sign-off drew; LVS traces metal to the cells' pins, since the kit has no LVS deck | sign-off, r13 |
+| SLVT | none in any netlist or database | 0 in every netlist and database, the ECO's included | `scripts/count_slvt.py`, r13 |
+| Power | workload window | 56.2 mW, 21.7 mW of it in the macros | sign-off, r13 |
+| Static IR drop | at most 3% per rail | 1.15% (8.06 mV) on VDD, 0.75% on VSS | sign-off, r13 |
+| Idle power | standard cells at most 15% of the workload's | 9.43% (2.589 mW idle against 27.446 mW busy) | `scripts/idle_power.sh`, r13 |
+| Hand-off views | pins, ports and port timing agree with the database | pass: LEF pins as the database's, Liberty pins as the netlist's, setup and hold within 0.01 ps of flat timing, clock to output within 2 ps; the bad views fail | `scripts/check_views.py` and `tests/views/bad_views.py`, r13 |
+| Bench coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, r13 and CI |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 100% overall, 90% in control | sign-off mutants, r13 |
 
 The design is flat, so its sign-off timing is its flat timing.
 
@@ -80,8 +75,9 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs:
   cases equal the model's output, the four-state reset simulation, the check that the committed
   bump feed points match the power grid, `make platform-test`, which shows the SLVT-free
   set-up script failing on its bad inputs and passing on the installed kit, and
-  `make router-markers-test`, the finish stage's parser of the router's checker reports and its
-  tile-edge test on good and bad reports.
+  `make router-markers-test`, the finish stage's parser of the router's checker reports, its
+  tile-edge test, its splice of rerouted wires, the checker's own session and the held route's
+  session, on good and bad inputs.
 
 `make place` builds the placed database; `make scan`, `make cts`, `make route`, `make eco` and
 `make finish` continue to the final database and GDS, and `make scan-shift` shifts a pattern
@@ -99,11 +95,15 @@ views check and its bad views, idle power against the sustained workload). On th
 machine r12 took about three hours for it from an empty build folder: about 25 minutes to the
 clock tree, 95 in the route stage (73 of them in the detailed router, which peaks at 38 GB), 4 in
 the ECO stage, 16 for the finish stage, the GDS and the views, and 25 for the sign-off run
-(14 minutes) with the own checks beside it. The finish stage runs the router's checker over
-the die and lists its markers in `build/flow/reports/finish.*.markers.rpt`; `FINISH_REROUTE_ROUNDS=N make finish` also routes
-their nets again, which has not completed on this design (r12), and `ECO_REROUTE=1 make eco`
-allows rerouting ECO rounds, which have not completed either (r08). `make router-markers-test`
-shows the markers' report parser and tile-edge test failing on bad reports.
+(14 minutes) with the own checks beside it; r13 repeated its stages up to the ECO database, took
+about 15 minutes for its finish stage, GDS and views, and 25 for the sign-off with the own checks.
+The finish stage runs the router's checker over the die, each time in a session of its own, lists
+its markers in `build/flow/reports/finish.*.markers.rpt`, and routes the nets of the markers
+inside the checker's tiles again with every other net's wires held (`FINISH_REROUTE_ROUNDS`,
+2 by default; `FINISH_REROUTE_FORM=whole` gives them to the detailed router over the whole
+database instead, which did not complete on this design in r12). `ECO_REROUTE=1 make eco`
+allows rerouting ECO rounds, which have not completed either (r08). The held route's session
+uses OpenROAD's own Python (`openroad -python`) with its `odb` module.
 `make flow-check` and `make flow-faults` run the project's own checks on
 the placed database and show them failing on bad inputs. `make cases` regenerates the test
 cases from the reference model, `make idle-power` measures idle power on the final netlist, and
@@ -127,21 +127,16 @@ stage reruns only when the content of its inputs changes.
 
 ## Open items
 
-- Routing (r10 to r12): one M2 corner-spacing marker on `net22083`, a `scan_en` tree net, in
-  sign-off's routing check: a via's M2 enclosure 8 nm beside and 18 nm above the corner of the
-  same net's M2 scan-enable pin on an `SDFHx1`, against 20 nm. The detailed router's last pass
-  counted none. Routing the net again over the routed die has not completed in three attempts
-  (r08, and two in r12: the router kept about 1,570 markers of its own and stopped with
-  DRT-1231 on an untouched pin). M2's rectangle-only and width-table rules leave no metal patch.
-  Not tried: a new route stage with the detailed router's via or pin-access settings changed.
-- The whole-die checker (`drt::check_drc`) reports 1,147 further markers on r12's database, all
-  within 0.05 um of its tile edges, which sign-off leaves out; the finish stage lists them and
-  leaves them alone.
+- The whole-die checker (`drt::check_drc`) reports 1,147 markers on r13's final database, all
+  within 0.05 um of its tile edges, which sign-off leaves out (its routing check found 0); the
+  finish stage lists them and leaves them alone.
+- The held reroute of the finish stage has routed one net of this design (r13); it has not been
+  seen on more.
 - Setup is met by margin, LVT swaps and one later capture clock, not structurally: the worst
   setup path is still the checksum mask of edit stage 9 into `u_csum.u_partial_p10` (64 of the
-  100 worst endpoints at the cts stage in r07, r09 and r12; the worst one's launch clock arrives
+  100 worst endpoints at the cts stage in r07, r09 and r12, whose cts database r13 repeats; the worst one's launch clock arrives
   78 ps after its capture clock at SS).
-- Hold buffers: 7,030 in r10 to r12 against 12,854 in r06, 45% fewer, short of half.
+- Hold buffers: 7,030 in r10 to r13 against 12,854 in r06, 45% fewer, short of half.
 - Synthesized size is 68,697 cells against the planned 50,000 (design review P2).
 - Mutant survivors: one comparison in the edit control (`region_high[3]` stuck at 1) that can
   change no output, since the constant it is compared with has that bit set, and two delay-line
@@ -151,26 +146,23 @@ stage reruns only when the content of its inputs changes.
   because Icarus 13 cannot compile some of the SystemVerilog directly. The idle-power check
   simulates in Verilator for the same reason.
 - Sign-off's lock check compares the limits with a lock folder beside the checkout. The clean
-  clones of r07 to r12 had none, so it read N/A there. `signoff lock` in the working checkout
-  passed at 5e67c49 and again at 22513dd (no locked file missing or changed).
+  clones of r07 to r13 had none, so it read N/A there. `signoff lock` in the working checkout
+  passed at 5e67c49, at 22513dd and at 8606e85 (no locked file missing or changed).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the commit that carries this section. Its design, flow, constraints and sign-off
-configuration are those of run r12: `make signoff SIGNOFF_ARGS=--record` in a fresh clone from an
-empty build folder (flow at 72a3d7d) gave `SIGNOFF OPEN` (26 passed; routing open on its pending
-row), and every own check passed. `signoff run signoff/terryn_spp.toml --release` on the same
-clone and database then gave `SIGNOFF FAIL`: 27 passed, the record check included (22 figures
-within their band of `runs/signoff.csv`), and routing failed, since a release admits no open
-item. Commits after 72a3d7d change only the documents, the records and the pending list's text.
-The block is **not signed off**, and the release goes out from r12's database with this open
-item:
-
-| Item | Figure | Cause |
-|---|---|---|
-| routing rules | 1 corner-spacing marker on M2, `net22083` | a via's M2 enclosure 8 nm beside and 18 nm above the corner of the same net's M2 scan-enable pin on an `SDFHx1`, against 20 nm; the detailed router's last pass counted 0 markers, and routing the net again over the routed die has not completed in three attempts (r08, r12) |
+Release 1.2 is the commit that carries this section. Its design, flow, constraints and sign-off
+configuration are those of run r13 (flow at 8606e85; commits after it change only the documents
+and the records). `make signoff SIGNOFF_ARGS=--record` in a fresh clone from an empty build
+folder gave `SIGNOFF PASS` (27 passed, none failed, no pending row), and every own check passed
+on the final netlist and database. `signoff run signoff/terryn_spp.toml --release` on the same
+clone and database, with an output folder of its own, then gave `SIGNOFF PASS`: 28 passed, the
+record check among them (22 figures within their band of `runs/signoff.csv`); lock, frozen,
+antenna, rebuilt, levels and faults were not applicable. The block is
+**signed off** at its targets; the items under Open items are not sign-off checks.
 
 The hand-off views (`make views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, func
-and shift SDC) come from r12's final database. None of them is committed. Release 1.0 went out
-from r11's database, whose figures r12 repeats. The records are `runs/r12_router_markers.rst`
-and `runs/runs.rst`.
+and shift SDC) come from r13's final database. None of them is committed. Releases 1.0 and 1.1
+went out from the databases of r11 and r12, whose figures r13 repeats but for the wire of
+`net22083` and its one M2 corner-spacing marker, and were not signed off. The records are
+`runs/r13_held_reroute.rst` and `runs/runs.rst`.
