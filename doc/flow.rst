@@ -595,7 +595,9 @@ Two things decide how the nets are routed again:
 
 In that trial (r12's ECO database, 12 threads), the first check found 1,148 markers with one
 inside the tiles; the held route of ``net22083`` took 34 s, its router counting no marker; and the
-second check found 1,147, all at tile edges. Should the whole form's router stop with DRT-1231
+second check found 1,147, all at tile edges. Run r13 repeated this in its finish stage (held route
+31 s, 1,147 markers after it and with the fill, all at tile edges), and sign-off's routing check
+found no rule violation. Should the whole form's router stop with DRT-1231
 (a pin without an access point) on a net that was not touched, as in run r08, that net loses its
 wire too and the router runs again, at most three times. The summaries are
 ``reports/finish.routed.markers.rpt`` and ``reports/finish.filled.markers.rpt``; markers left over
