@@ -13,6 +13,7 @@ include flow/flow.mk
 include flow/views.mk
 include tests/reset_x/reset_x.mk
 include tests/idle_power/idle_power.mk
+include eco/ttl/ttl.mk
 
 # sign-off checks that need only the sources
 bench:

@@ -1,0 +1,56 @@
+include = ["signoff/terryn_spp_ttl.limits.toml", "signoff/terryn_spp.power.toml"]
+design = "eco/ttl/design.json"
+# 88,000 placed instances: every tool gets three times its default time
+patience = 3
+
+[files]
+synth = "build/ttl/synth/terryn_spp.v"
+odb = "build/ttl/flow/final.odb"
+gds = "build/ttl/flow/final.gds"
+
+[platform]
+lef = ["build/platform/asap7/lef/asap7_tech_1x_201209.lef", "build/platform/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef", "build/platform/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef"]
+gds = ["build/platform/asap7/gds/asap7sc7p5t_28_R_220121a.gds", "build/platform/asap7/gds/asap7sc7p5t_28_L_220121a.gds"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# power over the sustained workload, from the first packet out to the last
+[power]
+workload = "test=workload"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/terryn_spp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/terryn_spp_shift.sdc"]
+
+# every other port and mode: the pins on the north edge, and the datapath ports in shift mode
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.590]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the reset pin is asynchronous to core_clk and passes the two-flop synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL declares the scan ports with scan_out tied low"
