@@ -7,6 +7,10 @@ traffic manager. This document gives everything that is seen at the ports and in
 the exact cycle at which it is seen. The block has one clock, ``core_clk``, and one reset,
 ``rst_n``. Every input is sampled and every output changes at the rising edge of ``core_clk``.
 
+The document serves releases 1.2 and 1.3, which differ only in the handling of the NSH TTL. A rule
+that belongs to one release names it, and every other rule holds for both. The ports, the tables,
+the configuration commands, the latency and the throughput are the same in both releases.
+
 Ports
 -----
 
@@ -294,62 +298,85 @@ Exceptions
 ~~~~~~~~~~
 
 A packet that is not a configuration command is checked in the order below. The first cause that
-applies makes it an exception. The lookup is *reached* when the hop entry has been read, that is,
-for causes 8 to 15, and an exception packet then goes to the hop entry's egress port. For causes
-1 to 7 it goes to port 255, the CPU port.
+applies makes it an exception. Release 1.3 adds the TTL cause after the SI check, and the causes
+below it move down by one. The lookup is *reached* when the hop entry has been read, that is, for
+causes 8 to 15 in release 1.2 and 9 to 16 in release 1.3, and an exception packet then goes to the
+hop entry's egress port. For every earlier cause it goes to port 255, the CPU port.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 50 16
+   :widths: 8 8 54 16
 
-   * - #
+   * - # in 1.2
+     - # in 1.3
      - Cause
      - ``out_eg_port``
    * - 1
+     - 1
      - the enable bit is clear
      - 255
    * - 2
+     - 2
      - *no NSH* or *IPv4 fragment* by the parse graph
      - 255
    * - 3
+     - 3
      - the packet ends before ``N + 8`` (``L < N + 8``)
      - 255
    * - 4
+     - 4
      - NSH version is not 0, or MD type is not 2
      - 255
    * - 5
+     - 5
      - SI is 0
      - 255
+   * -
+     - 6
+     - TTL is 1
+     - 255
    * - 6
+     - 7
      - no bank hits (path miss)
      - 255
    * - 7
+     - 8
      - SI outside the entry's range
      - 255
    * - 8
+     - 9
      - next function 1
      - hop
    * - 9
+     - 10
      - next function 2 to 7
      - hop
    * - 10
+     - 11
      - the header ends after the packet (``H > L``)
      - hop
    * - 11
+     - 12
      - TLV chain error
      - hop
    * - 12
+     - 13
      - too many TLVs
      - hop
    * - 13
+     - 14
      - ``k`` greater than the TLV count
      - hop
    * - 14
+     - 15
      - new length (``length - s_k / 4 + w``) above 63 words
      - hop
    * - 15
+     - 16
      - GRE with its checksum present, and ``k`` or ``w`` nonzero
      - hop
+
+In release 1.2 a packet with TTL 1 is checked on through the lookup like any other.
 
 Edit
 ~~~~
@@ -360,25 +387,40 @@ point and ``d = 4w - s_k`` the change of length, from -244 to +32 bytes.
 - Bytes ``E`` to ``E + s_k - 1`` (the first ``k`` TLVs) are removed and the first ``4w`` bytes of
   the template are inserted at ``E``. Every byte from ``E + s_k`` on moves by ``d``. The packet is
   ``L + d`` bytes long.
-- SI is decremented by one. TTL, next protocol and the other NSH fields are kept.
+- SI is decremented by one.
 - The NSH length becomes ``length - s_k / 4 + w``.
+- TTL: release 1.2 keeps it. Release 1.3 decrements it, as RFC 8300 "Network Service Header
+  (NSH)", section 2.2, requires of a service function forwarder. A packet that arrives with TTL
+  ``t`` leaves with ``(t - 1) mod 64``, so TTL 0 leaves as 63, and TTL 1 never reaches the edit
+  (cause 6). The halfword at ``N`` (bytes ``N`` and ``N+1``) then changes by the TTL step, which
+  is -0x40 for an incoming TTL from 2 to 63 and +0xFC0 for an incoming TTL of 0, in addition to
+  any change of the length.
+- Version, O, U, MD type, next protocol and SPI are kept.
 - IPv4 on the parse path: total length increases by ``d``, and the header checksum is updated
   incrementally for it (RFC 1624, equation 3).
 - UDP over IPv4: the UDP length increases by ``d`` and the UDP checksum is set to zero.
 - UDP over IPv6: the UDP length increases by ``d``. A zero UDP checksum is kept. A nonzero one is
-  updated incrementally for the UDP length in the header and in the pseudo-header, the NSH halfword
-  that holds the length (bytes ``N``, ``N+1``), the halfword that holds SI (bytes ``N+6``,
-  ``N+7``), the removed bytes and the inserted bytes, and a result of 0x0000 is sent as 0xFFFF.
+  updated incrementally for the UDP length in the header and in the pseudo-header, the halfword at
+  ``N`` (with the length change and, in release 1.3, the TTL step), the halfword that holds SI
+  (bytes ``N+6``, ``N+7``), the removed bytes and the inserted bytes, and a result of 0x0000 is
+  sent as 0xFFFF.
   Because ``N`` and the UDP header start at even offsets and ``d`` is a multiple of 4, moving the
   payload does not change the checksum. A packet whose received checksum is correct leaves with a
   correct one.
 - IPv6: the payload length increases by ``d``.
 - GRE with its checksum present (only with ``k`` = ``w`` = 0): the GRE checksum is updated
-  incrementally for the halfword that holds SI.
+  incrementally for the halfword that holds SI and, in release 1.3, for the halfword at ``N``,
+  whose only change is then the TTL step.
 
 The IPv4 header checksum and the GRE checksum are updated on every forwarded packet, also when
-``d`` is zero, and 0x0000 is not replaced there. Every length field wraps modulo 65536. All
-changed fields lie before ``E``, so the bytes ahead of the edit point keep their places.
+``d`` is zero, and 0x0000 is not replaced there. The IPv4 header checksum does not cover the NSH,
+so the TTL never changes it. Every length field wraps modulo 65536. All changed fields lie before
+``E``, so the bytes ahead of the edit point keep their places.
+
+As an example in release 1.3, an IPv6 packet with UDP checksum 0x1234 and VXLAN-GPE has its NSH at
+byte 70, SI 5 and a hop entry with ``k`` = ``w`` = 0. With bytes 70 and 71 at 0x0F 0xC6 (TTL 63,
+length 6) the halfword at 70 leaves as 0x0F86 and the UDP checksum as 0x1275. With 0x00 0x06
+(TTL 0) they leave as 0x0FC6 and 0x0275. Release 1.2 sends both packets with checksum 0x1235.
 
 Configuration commands
 ----------------------
