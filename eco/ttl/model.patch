@@ -367,7 +367,7 @@
  
      # ipv4 fragments, and the don't-fragment flag alone
      for encap in (IPV4_UDP, IPV4_GRE, Encap(labels=2, network="ipv4", transport="udp")):
-@@ -1197,78 +1302,105 @@
+@@ -1197,78 +1302,107 @@
      for mdtype in (1, 0, 15):
          send(IPV4_UDP, si_forward, [4], "exception 4", f"md type {mdtype}", nsh={"mdtype": mdtype})
  
@@ -407,6 +407,8 @@
 +         nsh=ttl_one)
 +    send(ETH, si_forward, [], "exception 6 port=255", "ttl 1, length 20",
 +         nsh={"ttl": 1, "length": 20}, length=80)
++    send(IPV6_GRE, si_forward, [], "exception 6 port=255", "ttl 1, length 1",
++         nsh={"ttl": 1, "length": 1})
 +    send(IPV4_UDP, si_forward, [4] * 5, "exception 6 port=255", "ttl 1, five tlvs", nsh=ttl_one)
 +    send(ETH, si_k5, [4, 8], "exception 6 port=255", "ttl 1, k 5, two tlvs", nsh=ttl_one)
 +    send(ETH, si_w5, [4, 128, 100], "exception 6 port=255", "ttl 1, 60 - 1 + 5", nsh=ttl_one)
@@ -513,7 +515,7 @@
      send(IPV4_UDP, si_forward, [4], "exception 2", "fragment, truncated", fragment=(1, 0),
           length=80, truncate=50)
  
-@@ -1277,6 +1409,7 @@
+@@ -1277,6 +1411,7 @@
      send(ETH, si_forward, [4], "exception 1", "after disable")
      send(IPV6_UDP, si_strip, [4], "exception 1", "after disable")
      send(ETH, 0, [4], "exception 1", "si 0 after disable")
@@ -521,7 +523,7 @@
      case.set_enable(True)
      send(ETH, si_forward, [4], "forward port=40", "enabled again")
      send(IPV6_UDP, si_strip, [4], "forward port=41", "enabled again")
-@@ -1350,7 +1483,7 @@
+@@ -1350,7 +1485,7 @@
      case.write_hop(index, hop_value(64, rng=rng), note="port 64")
      packet("forward port=64", "after the write")
      case.write_hop(index, hop_value(65, nf=1, rng=rng), note="next function 1")
@@ -530,7 +532,7 @@
      t = case.read(HOP, index)
      case.expect_bytes(t, 20, case.hop[index].to_bytes(5, "big"), "read after write")
      prior = case.hop[index]
-@@ -1499,7 +1632,7 @@
+@@ -1499,7 +1634,7 @@
          (route.si(port=21, k=2), [8, 12, 4], "forward"),
          (route.si(port=22, w=6, ptr=pointer), [4], "forward"),
          (route.si(port=23, k=1, w=3, ptr=pointer), [16], "forward"),
@@ -539,7 +541,7 @@
          (0, [4], "exception 5"),
      ]
      spare_templates = rng.sample([index for index in range(256) if index != pointer], 5)
-@@ -1636,6 +1769,7 @@
+@@ -1636,6 +1771,7 @@
      case = Case("random", 1110, "seeded random mix of packets of 1 to 10 beats over every "
                  "encapsulation, edits, exceptions, commands and two resets")
      case.noisy = True
@@ -547,7 +549,7 @@
      case.reset()
      rng = case.rng
      templates = [case.new_template(index) for index in rng.sample(range(256), 6)]
-@@ -1855,7 +1989,7 @@
+@@ -1855,7 +1991,7 @@
              expect = expect or "forward"
          else:
              tlvs = [rng.choice([4, 8, 12]) for _ in range(rng.randrange(spp.TLV_MAX + 1))]
@@ -556,7 +558,7 @@
          case.send(encap, route.spi, sis[edit], tlvs, payload=rng.randrange(16), expect=expect,
                    note=f"k={k} w={w} {note}".strip(), **options)
  
-@@ -2067,13 +2201,13 @@
+@@ -2067,13 +2203,13 @@
              k = number % (min(len(sizes), full) + 1)
              w = inserted[k] if number % 4 == 3 else 0
          if kind == "too many":
