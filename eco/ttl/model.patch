@@ -271,7 +271,7 @@
          case.send(encaps[offset], routes[offset].spi, si, tlvs, length=length,
                    note=note + " back to back")
 +
-+    # ttl 0, 1, 2 and 63 with the longest strips and inserts, half of the inserts growing
++    # ttl 0, 1, 2 and 63 with strips of up to 244 bytes and inserts, half of the inserts growing
 +    for offset, tlvs, k, w in [(70, [132, 112], 2, 0), (70, [64, 64, 8], 2, 5), (70, [4, 8], 0, 8),
 +                               (14, [60, 4], 1, 0), (50, [4, 64, 28], 2, 8), (114, [8, 12], 0, 6)]:
 +        si = routes[offset].si(k=k, w=w, ptr=case.rng.choice(templates))
