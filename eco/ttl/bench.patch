@@ -1,5 +1,5 @@
 diff --git a/tb/terryn_spp_tb.sv b/tb/terryn_spp_tb.sv
-index 513b288..884ff3a 100644
+index 513b288..55a4bed 100644
 --- a/tb/terryn_spp_tb.sv
 +++ b/tb/terryn_spp_tb.sv
 @@ -6,6 +6,16 @@ module terryn_spp_tb;
@@ -60,7 +60,7 @@ index 513b288..884ff3a 100644
      if (rule_breaks != 0)
        $display("SUMMARY input broke the packet rules %0d times, pairing suspended until reset", rule_breaks);
  
-@@ -443,6 +470,354 @@ module terryn_spp_tb;
+@@ -443,6 +470,348 @@ module terryn_spp_tb;
                                          in_config[out_id] ? "command" : "exception packet"));
    endfunction
  
@@ -226,40 +226,33 @@ index 513b288..884ff3a 100644
 +    return sum == 16'hFFFF ? CORRECT : WRONG;
 +  endfunction
 +
-+  // a checksum that was right on arrival must be right on leaving
-+  function automatic void judge_checksum(string kind, int arrived, int left, logic [15:0] sum, int start_edge);
-+    string state;
-+    case (arrived)
-+      ABSENT: begin
-+        if (left != ABSENT) monitor_error(kind, $sformatf("appeared on the packet of cycle %0d", start_edge));
-+        return;
-+      end
-+      CORRECT: begin
-+        if (left == CORRECT) begin
-+          count_receiver({kind, " correct"});
-+          return;
-+        end
-+      end
-+      ZERO: begin
-+        if (left == ZERO) begin
-+          count_receiver({kind, " kept zero"});
-+          return;
-+        end
-+      end
-+      default: begin
-+        if (left == ZERO) monitor_error(kind, $sformatf("became zero on the packet of cycle %0d", start_edge));
-+        else count_receiver({kind, arrived == WRONG ? " wrong on arrival" : " outside the packet on arrival"});
-+        return;
-+      end
++  function automatic string checksum_text(int state, logic [15:0] sum);
++    case (state)
++      ABSENT: return "absent";
++      ZERO: return "zero";
++      OUTSIDE: return "beyond the packet";
++      default: return $sformatf("sums to 0x%04h", sum);
 +    endcase
-+    case (left)
-+      ZERO: state = "is zero";
-+      OUTSIDE: state = "covers bytes beyond the packet";
-+      ABSENT: state = "is gone";
-+      default: state = $sformatf("sums to 0x%04h", sum);
-+    endcase
-+    monitor_error(kind, $sformatf("%s on the packet of cycle %0d, %s on arrival", state, start_edge,
-+                                  arrived == ZERO ? "zero" : "correct"));
++  endfunction
++
++  // an incremental update keeps the sum that a checksum arrived with, so a right one stays right
++  function automatic void judge_checksum(string kind, int arrived, int left, logic [15:0] arrived_sum,
++                                         logic [15:0] left_sum, int start_edge);
++    if (arrived == ABSENT && left == ABSENT) return;
++    if (arrived == OUTSIDE && left != ZERO) begin
++      count_receiver({kind, " beyond the packet on arrival"});
++      return;
++    end
++    if (arrived == ZERO && left == ZERO) begin
++      count_receiver({kind, " kept zero"});
++      return;
++    end
++    if ((arrived == CORRECT || arrived == WRONG) && (left == CORRECT || left == WRONG) && left_sum == arrived_sum) begin
++      count_receiver({kind, arrived == CORRECT ? " correct" : " wrong by its sum on arrival"});
++      return;
++    end
++    monitor_error(kind, $sformatf("%s on the packet of cycle %0d, %s on arrival", checksum_text(left, left_sum), start_edge,
++                                  checksum_text(arrived, arrived_sum)));
 +  endfunction
 +
 +  // an outer length that matched the packet on arrival must match it on leaving
@@ -325,7 +318,8 @@ index 513b288..884ff3a 100644
 +    int          start_edge;
 +    int          arrived;
 +    int          left;
-+    logic [15:0] sum;
++    logic [15:0] arrived_sum;
++    logic [15:0] left_sum;
 +    received_packets++;
 +    problem = walk(LEFT);
 +    if (problem == "" && walk_nsh[LEFT] + 8 > packet_length[LEFT]) problem = "ends inside the NSH";
@@ -373,15 +367,15 @@ index 513b288..884ff3a 100644
 +    judge_nsh(start_edge);
 +
 +    // checksums
-+    arrived = ipv4_header_state(ARRIVED, sum);
-+    left = ipv4_header_state(LEFT, sum);
-+    judge_checksum("ipv4 header checksum", arrived, left, sum, start_edge);
-+    arrived = udp_ipv6_state(ARRIVED, sum);
-+    left = udp_ipv6_state(LEFT, sum);
-+    judge_checksum("udp over ipv6 checksum", arrived, left, sum, start_edge);
-+    arrived = gre_state(ARRIVED, sum);
-+    left = gre_state(LEFT, sum);
-+    judge_checksum("gre checksum", arrived, left, sum, start_edge);
++    arrived = ipv4_header_state(ARRIVED, arrived_sum);
++    left = ipv4_header_state(LEFT, left_sum);
++    judge_checksum("ipv4 header checksum", arrived, left, arrived_sum, left_sum, start_edge);
++    arrived = udp_ipv6_state(ARRIVED, arrived_sum);
++    left = udp_ipv6_state(LEFT, left_sum);
++    judge_checksum("udp over ipv6 checksum", arrived, left, arrived_sum, left_sum, start_edge);
++    arrived = gre_state(ARRIVED, arrived_sum);
++    left = gre_state(LEFT, left_sum);
++    judge_checksum("gre checksum", arrived, left, arrived_sum, left_sum, start_edge);
 +
 +    judge_lengths(start_edge);
 +  endfunction
@@ -415,7 +409,7 @@ index 513b288..884ff3a 100644
    // output side, from the interface rules alone
    function automatic void judge_output(bit checked, bit reset_slot, bit closing_slot);
      bit judged;
-@@ -511,6 +886,7 @@ module terryn_spp_tb;
+@@ -511,6 +880,7 @@ module terryn_spp_tb;
        check_content();
        if (out_end) check_length();
      end
