@@ -1,5 +1,5 @@
 diff --git a/tb/terryn_spp_tb.sv b/tb/terryn_spp_tb.sv
-index 513b288..55a4bed 100644
+index 513b288..c4ec5b3 100644
 --- a/tb/terryn_spp_tb.sv
 +++ b/tb/terryn_spp_tb.sv
 @@ -6,6 +6,16 @@ module terryn_spp_tb;
@@ -60,7 +60,7 @@ index 513b288..55a4bed 100644
      if (rule_breaks != 0)
        $display("SUMMARY input broke the packet rules %0d times, pairing suspended until reset", rule_breaks);
  
-@@ -443,6 +470,348 @@ module terryn_spp_tb;
+@@ -443,6 +470,347 @@ module terryn_spp_tb;
                                          in_config[out_id] ? "command" : "exception packet"));
    endfunction
  
@@ -255,25 +255,24 @@ index 513b288..55a4bed 100644
 +                                  checksum_text(arrived, arrived_sum)));
 +  endfunction
 +
-+  // an outer length that matched the packet on arrival must match it on leaving
-+  function automatic void judge_lengths(int start_edge);
-+    int arrived_excess;
-+    int left_excess;
-+    if (walk_ip[LEFT] < 0) return;
-+    arrived_excess = datagram_end(ARRIVED) - packet_length[ARRIVED];
-+    left_excess = datagram_end(LEFT) - packet_length[LEFT];
-+    if (arrived_excess == 0 && left_excess != 0)
-+      monitor_error("outer length", $sformatf("IP length off by %0d bytes on the packet of cycle %0d", left_excess, start_edge));
-+    else if (arrived_excess == 0)
-+      count_receiver(walk_ipv6[LEFT] ? "ipv6 payload length matched" : "ipv4 total length matched");
-+    if (walk_gre[LEFT]) return;
++  function automatic void judge_length(string kind, int position, int start_edge);
++    logic [15:0] change;
++    logic [15:0] step;
++    change = 16'(halfword(LEFT, position) - halfword(ARRIVED, position));
++    step = 16'(packet_length[LEFT] - packet_length[ARRIVED]);
++    if (change != step)
++      monitor_error("outer length", $sformatf("%s changed by %0d, the packet of cycle %0d by %0d", kind, $signed(change),
++                                              start_edge, $signed(step)));
++    else
++      count_receiver({kind, " followed the packet"});
++  endfunction
 +
-+    arrived_excess = walk_l4[ARRIVED] + halfword(ARRIVED, walk_l4[ARRIVED] + 4) - packet_length[ARRIVED];
-+    left_excess = walk_l4[LEFT] + halfword(LEFT, walk_l4[LEFT] + 4) - packet_length[LEFT];
-+    if (arrived_excess == 0 && left_excess != 0)
-+      monitor_error("outer length", $sformatf("UDP length off by %0d bytes on the packet of cycle %0d", left_excess, start_edge));
-+    else if (arrived_excess == 0)
-+      count_receiver("udp length matched");
++  // every outer length moves with the packet, modulo 65536
++  function automatic void judge_lengths(int start_edge);
++    if (walk_ip[LEFT] < 0) return;
++    if (walk_ipv6[LEFT]) judge_length("ipv6 payload length", walk_ip[LEFT] + 4, start_edge);
++    else judge_length("ipv4 total length", walk_ip[LEFT] + 2, start_edge);
++    if (!walk_gre[LEFT]) judge_length("udp length", walk_l4[LEFT] + 4, start_edge);
 +  endfunction
 +
 +  // ttl decremented modulo 64, the rest of the base and service path headers kept but SI
@@ -409,7 +408,7 @@ index 513b288..55a4bed 100644
    // output side, from the interface rules alone
    function automatic void judge_output(bit checked, bit reset_slot, bit closing_slot);
      bit judged;
-@@ -511,6 +880,7 @@ module terryn_spp_tb;
+@@ -511,6 +879,7 @@ module terryn_spp_tb;
        check_content();
        if (out_end) check_length();
      end
