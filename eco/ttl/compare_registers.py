@@ -368,7 +368,7 @@ def read_register_list(path):
     return patterns
 
 
-SUFFIX = re.compile(r"\$_[A-Z0-9]+_$")
+SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 
 
 def base_name(name):

@@ -53,6 +53,38 @@ else
   echo "ttl_compare: widened: no report"; failed=1
 fi
 
+# release 1.2's netlist with three edits: a flop on another clock gate, a flop
+# renamed, and an AND gate turned into an OR
+edited=$out/edited
+mkdir -p $edited
+$PYTHON - "$OLD_NETLIST" $edited/edited.v <<'EDIT' || { echo "ttl_compare: netlist edits did not apply"; exit 1; }
+import sys
+text = open(sys.argv[1]).read()
+edits = [
+    (".CLK(\\u_csum.u_field_p11.g_lane[0].gated_clk ),\n    .D(\\u_csum.field[0] )",
+     ".CLK(\\u_csum.u_partial_p10.g_lane[0].gated_clk ),\n    .D(\\u_csum.field[0] )"),
+    ("\\u_csum.u_field_p11.q[1]$_DFF_P_ ", "\\u_csum.u_field_p11.q[1]$_DFFE_PP_ "),
+    ("  AND2x2_ASAP7_75t_R _", "  OR2x2_ASAP7_75t_R _"),
+]
+for old, new in edits:
+    if old not in text:
+        sys.exit(f"no {old!r}")
+    text = text.replace(old, new, 1)
+open(sys.argv[2], "w").write(text)
+EDIT
+printf 'u_csum.u_field_p11.*  # the field register\n' > $edited/registers.txt
+compare $edited/edited.v $edited/registers.txt $edited
+expect edited 1 $? $edited
+for want in 'u_csum.u_field_p11.q[0]$_DFF_P_: clock from u_csum.u_partial_p10.g_lane[0].u_cg.u_icg' \
+            'register u_csum.u_field_p11.q[1]$_DFF_P_ removed, renamed u_csum.u_field_p11.q[1]$_DFFE_PP_' \
+            'next-state function changed and not listed'; do
+  if grep -qF "$want" $edited/report.txt 2>/dev/null; then
+    echo "ttl_compare: edited: found '$want'"
+  else
+    echo "ttl_compare: edited: no '$want'"; failed=1
+  fi
+done
+
 # inputs that must stop the comparison before any verdict
 bad=$out/bad
 mkdir -p $bad
