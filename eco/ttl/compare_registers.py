@@ -628,12 +628,6 @@ def compare(args):
     added = sorted(new_flops - flops)
     renamed = {name: [other for other in added if base_name(other) == base_name(name)]
                for name in removed}
-    rows = []
-    for name in removed:
-        twin = renamed[name][0] if renamed[name] else ""
-        rows.append((name, old.clock_source(name), twin))
-        stops.append(f"register {name} removed" + (f", renamed {twin}" if twin else ""))
-    sections.append(("Removed registers", ("register", "clock", "renamed"), rows))
     rows = [(name, old.clock_source(name)) for name in sorted(gates - new_gates)]
     stops += [f"clock gate {name} removed" for name, _ in rows]
     sections.append(("Removed clock gates", ("clock gate", "clock"), rows))
@@ -681,11 +675,28 @@ def compare(args):
           f"identical structure ({time.time() - clock:.0f} s)")
     clock = time.time()
     pairs = [{"name": name, "old": old_ends[name], "new": new_ends[name]} for name in differing]
-    verdict = dict(zip(differing, prove(old, new, pairs, args.liberty, args.work, args.patterns)))
+    twins = [(name, renamed[name][0]) for name in removed
+             if renamed[name] and f"{name}/D" in old_ends and f"{renamed[name][0]}/D" in new_ends]
+    pairs += [{"name": f"{name} as {twin}", "old": old_ends[f"{name}/D"], "new": new_ends[f"{twin}/D"]}
+              for name, twin in twins]
+    results = prove(old, new, pairs, args.liberty, args.work, args.patterns)
+    verdict = dict(zip(differing, results))
+    renamed_verdict = dict(zip(twins, results[len(differing):]))
     tally = collections.Counter((state, how if state == "equal" else "") for state, how in verdict.values())
     print(f"compare_registers: {tally[('equal', 'fraig')]} proven equal by SAT sweeping, "
           f"{tally[('equal', 'SAT')]} by a miter each, {tally[('changed', '')]} changed, "
           f"{tally[('undecided', '')]} undecided ({time.time() - clock:.0f} s)")
+
+    # removed registers, with the next state of a renamed one under its new name
+    rows = []
+    for name in removed:
+        twin = renamed[name][0] if renamed[name] else ""
+        state = renamed_verdict.get((name, twin), ("", ""))[0] if twin else ""
+        if twin and new.clock_source(twin) != old.clock_source(name):
+            state += ", other clock"
+        rows.append((name, old.clock_source(name), twin, state))
+        stops.append(f"register {name} removed" + (f", renamed {twin} ({state})" if twin else ""))
+    sections.insert(0, ("Removed registers", ("register", "clock", "renamed", "next state"), rows))
 
     # the old endpoint of the same structure, for bits that moved
     old_by_sig = collections.defaultdict(list)

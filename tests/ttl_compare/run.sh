@@ -46,9 +46,10 @@ if [ -f $report ]; then
   else
     echo "ttl_compare: widened: no finding names a plan register bit"; failed=1
   fi
-  grep ' removed' <<< "$findings" | head -4
-  grep 'logic of old' <<< "$findings" | head -4
-  echo "  ($(grep -c ' removed' <<< "$findings") removed, $(grep -c 'logic of old' <<< "$findings") moved; report $report)"
+  grep 'u_plan_p8.* removed' <<< "$findings" | head -4
+  grep 'u_plan_p8.*logic of old' <<< "$findings" | head -4
+  echo "  (plan register: $(grep -c 'u_plan_p8.* removed' <<< "$findings") removed," \
+    "$(grep -c 'u_plan_p8.*logic of old' <<< "$findings") moved; report $report)"
 else
   echo "ttl_compare: widened: no report"; failed=1
 fi
