@@ -687,16 +687,34 @@ def compare(args):
           f"{tally[('equal', 'SAT')]} by a miter each, {tally[('changed', '')]} changed, "
           f"{tally[('undecided', '')]} undecided ({time.time() - clock:.0f} s)")
 
-    # removed registers, with the next state of a renamed one under its new name
+    # Removed registers, with the next state of a renamed one under its new
+    # name. Yosys names a flop after the kind that it inferred ($_SDFF_PN0_,
+    # $_DFF_P_), which a patch can change; a register renamed so, on the same
+    # clock and cell, is the same register, and stands in the list like a
+    # changed one. The layout keeps its old name.
     rows = []
+    renamed_rows = []
+    renamed_changed = []
     for name in removed:
         twin = renamed[name][0] if renamed[name] else ""
         state = renamed_verdict.get((name, twin), ("", ""))[0] if twin else ""
         if twin and new.clock_source(twin) != old.clock_source(name):
             state += ", other clock"
+        elif twin and new.cells[twin]["type"] != old.cells[name]["type"]:
+            state += ", other cell"
+        elif twin and state in ("equal", "changed"):
+            renamed_rows.append((name, twin, state))
+            if not listed(patterns, twin):
+                stops.append(f"register {name} renamed {twin} ({state}) and not listed")
+            elif state == "changed":
+                renamed_changed.append(twin)
+            added.remove(twin)
+            continue
         rows.append((name, old.clock_source(name), twin, state))
         stops.append(f"register {name} removed" + (f", renamed {twin} ({state})" if twin else ""))
     sections.insert(0, ("Removed registers", ("register", "clock", "renamed", "next state"), rows))
+    sections.insert(1, ("Registers renamed by synthesis", ("release name", "patched name", "next state"),
+                        renamed_rows))
 
     # the old endpoint of the same structure, for bits that moved
     old_by_sig = collections.defaultdict(list)
@@ -817,6 +835,16 @@ def compare(args):
     text = "\n".join(lines) + "\n"
     with open(args.report, "w") as handle:
         handle.write(text)
+
+    # the changed and new registers by their patched names, for the patch
+    # derivation; a changed endpoint that is no register's D is listed whole
+    if args.lists:
+        os.makedirs(args.lists, exist_ok=True)
+        names = [name[:-2] if name.endswith("/D") else name for name in changed] + renamed_changed
+        with open(os.path.join(args.lists, "changed.txt"), "w") as handle:
+            handle.write("".join(name + "\n" for name in sorted(set(names))))
+        with open(os.path.join(args.lists, "new.txt"), "w") as handle:
+            handle.write("".join(name + "\n" for name in sorted(added)))
     print(text, end="")
     return 1 if stops else 0
 
@@ -830,6 +858,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--work", required=True, help="folder for intermediate files")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--lists", help="folder for the lists of changed and new registers")
     parser.add_argument("--patterns", type=int, default=4096, help="random patterns per endpoint")
     parser.add_argument("--threads", type=int, default=4, help="SAT solvers at once")
     args = parser.parse_args()

@@ -247,3 +247,11 @@ u_edit_control.u_edit_p10.g_lane[4].lane_q[59]*    # changed, overlay data byte 
 u_edit_control.u_edit_p10.g_lane[4].lane_q[60]*    # changed, overlay data byte 114 bit 4, byte N written with the new TTL
 u_edit_control.u_edit_p10.g_lane[4].lane_q[61]*    # changed, overlay data byte 114 bit 5, byte N written with the new TTL
 u_edit_control.u_edit_p10.g_lane[18].lane_q[7]*    # changed, overlay mask byte 114, byte N written on forwarded packets
+u_rewrite.u_stage1.g_lane[7].lane_q[40]*           # changed, rewrite stage-1 data of byte 14, which reads the overlay of byte N at offset 14 that release 1.2 never wrote
+u_rewrite.u_stage1.g_lane[7].lane_q[41]*           # changed, rewrite stage-1 data of byte 14, which reads the overlay of byte N at offset 14 that release 1.2 never wrote
+u_rewrite.u_stage1.g_lane[7].lane_q[42]*           # changed, rewrite stage-1 data of byte 14, which reads the overlay of byte N at offset 14 that release 1.2 never wrote
+u_rewrite.u_stage1.g_lane[7].lane_q[43]*           # changed, rewrite stage-1 data of byte 14, which reads the overlay of byte N at offset 14 that release 1.2 never wrote
+u_rewrite.u_stage1.g_lane[7].lane_q[44]*           # changed, rewrite stage-1 data of byte 14, which reads the overlay of byte N at offset 14 that release 1.2 never wrote
+u_rewrite.u_stage1.g_lane[7].lane_q[45]*           # changed, rewrite stage-1 data of byte 14, which reads the overlay of byte N at offset 14 that release 1.2 never wrote
+u_rewrite.u_stage1.g_lane[7].lane_q[47]*           # changed, rewrite stage-1 data of byte 14, which reads the overlay of byte N at offset 14 that release 1.2 never wrote
+u_edit_control.u_edit_p10.g_lane[17].lane_q[31]*   # renamed by synthesis ($_DFF_P_ to $_SDFF_PP1_), next state unchanged; overlay byte 14 bit 7 beside the byte N bits

@@ -73,11 +73,11 @@ for old, new in edits:
     text = text.replace(old, new, 1)
 open(sys.argv[2], "w").write(text)
 EDIT
-printf 'u_csum.u_field_p11.*  # the field register\n' > $edited/registers.txt
+printf 'u_csum.u_field_p11.q[0]*  # the field register bit whose clock moved\n' > $edited/registers.txt
 compare $edited/edited.v $edited/registers.txt $edited
 expect edited 1 $? $edited
 for want in 'u_csum.u_field_p11.q[0]$_DFF_P_: clock from u_csum.u_partial_p10.g_lane[0].u_cg.u_icg' \
-            'register u_csum.u_field_p11.q[1]$_DFF_P_ removed, renamed u_csum.u_field_p11.q[1]$_DFFE_PP_' \
+            'register u_csum.u_field_p11.q[1]$_DFF_P_ renamed u_csum.u_field_p11.q[1]$_DFFE_PP_ (equal) and not listed' \
             'next-state function changed and not listed'; do
   if grep -qF "$want" $edited/report.txt 2>/dev/null; then
     echo "ttl_compare: edited: found '$want'"
