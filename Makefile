@@ -26,9 +26,10 @@ early: place
 early-ci: global_place
 	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_PLACED_ODB)
 
-# the whole sign-off of the routed design, the command's checks and the project's own
-signoff: finish scan-shift-cut pictures views
-	scripts/signoff_all.sh
+# the whole sign-off of release 1.2's routed design and of release 1.3's ECO
+# on it, the command's checks and the project's own; both levels always run
+signoff: finish scan-shift-cut pictures views ttl-finish ttl-views
+	scripts/signoff_all.sh; release=$$?; eco/ttl/signoff_all.sh; change=$$?; exit $$((release || change))
 
 # the routed layout and the global router's congestion map
 pictures: $(FLOW_DIR)/finish.odb
@@ -56,14 +57,14 @@ router-markers-test: $(PLATFORM_STAMP)
 	PLATFORM_COPY=$(PLATFORM_COPY) tests/router_markers/run.sh
 
 # the project's own checks
-check: flow-check cases-check reset-x-rtl power-sources-check platform-test router-markers-test
+check: flow-check cases-check reset-x-rtl power-sources-check platform-test router-markers-test ttl-compare-test
 
 check-ci: global_place cases-check reset-x-rtl power-sources-check platform-test router-markers-test
 	$(PYTHON) scripts/check_floorplan.py --odb $(GLOBAL_PLACED_ODB)
 	$(PYTHON) scripts/count_slvt.py $(SYNTH_NETLIST) $(GLOBAL_PLACED_ODB)
 
 # what CI runs on every landing
-test: bench flow-ci early-ci check-ci
+test: bench ttl-bench flow-ci early-ci check-ci
 
 clean:
 	rm -rf build/*

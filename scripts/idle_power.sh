@@ -62,12 +62,14 @@ KIT_VERILOG=$FLOW_HOME/platforms/asap7/verilog
 STDCELL=$KIT_VERILOG/stdcell
 RAMS=("$KIT_VERILOG/fakeram_256x64.v" "$KIT_VERILOG/fakeram7_2048x39.v" "$KIT_VERILOG/fakeram_256x128.v")
 RVT_MODELS=("$STDCELL"/asap7sc7p5t_{SIMPLE,AO,OA,INVBUF}_RVT_TT_201020.v "$STDCELL/asap7sc7p5t_SEQ_RVT_TT_220101.v")
-bench=tb/terryn_spp_tb.sv
+# IDLE_POWER_SOURCE names a patched copy of the bench and its cases (release 1.3)
+source_dir=${IDLE_POWER_SOURCE:-.}
+bench=$source_dir/tb/terryn_spp_tb.sv
 dump=tests/idle_power/idle_power_dump.sv
 platform=build/platform/asap7
 sdc=constraints/terryn_spp_func.sdc
 for file in "${RAMS[@]}" "${RVT_MODELS[@]}" "$bench" "$dump" "$sdc" scripts/idle_power.tcl scripts/vcd_window.py \
-    tests/cases/workload.len.hex tests/cases/workload.stim.hex tests/cases/workload.exp.hex; do
+    "$source_dir"/tests/cases/workload.{len,stim,exp}.hex; do
   [ -f "$file" ] || fail "missing $file"
 done
 [ -d "$platform" ] || fail "missing $platform, run make platform"

@@ -71,13 +71,29 @@ TTL_LIBERTY = $(foreach kind,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT, \
   $(foreach name,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TTL_DESIGN)"))["macros"]))'), \
     $(PLATFORM_COPY)/lib/NLDM/$(name).lib)
 
-ttl-compare: $(SYNTH_NETLIST) $(TTL_SYNTH_NETLIST)
+TTL_COMPARE_DONE := $(TTL_COMPARE_DIR)/lists/.done
+TTL_CHANGED_REGISTERS := $(TTL_COMPARE_DIR)/lists/changed.txt
+TTL_NEW_REGISTERS := $(TTL_COMPARE_DIR)/lists/new.txt
+
+ttl-compare: $(TTL_COMPARE_DONE)
+
+$(TTL_DIR)/stamps/compare.sha: $(SYNTH_NETLIST) $(TTL_SYNTH_NETLIST) FORCE
+	$(call content_stamp,eco/ttl/compare_registers.py $(SYNTH_NETLIST) $(TTL_SYNTH_NETLIST) $(TTL_REGISTERS))
+
+# the lists that the patch derivation reads exist only after a comparison
+# without findings
+$(TTL_COMPARE_DONE): $(TTL_DIR)/stamps/compare.sha
+	rm -rf $(TTL_COMPARE_DIR)/lists $(TTL_COMPARE_DIR)/lists.new
 	$(PYTHON) eco/ttl/compare_registers.py --old $(SYNTH_NETLIST) --new $(TTL_SYNTH_NETLIST) \
 	  --registers $(TTL_REGISTERS) --liberty $(TTL_LIBERTY) \
-	  --work $(TTL_COMPARE_DIR) --report $(TTL_COMPARE_DIR)/report.txt
+	  --work $(TTL_COMPARE_DIR) --report $(TTL_COMPARE_DIR)/report.txt --lists $(TTL_COMPARE_DIR)/lists.new
+	mv $(TTL_COMPARE_DIR)/lists.new $(TTL_COMPARE_DIR)/lists
+	touch $@
 
 # a copy with one struct field widened on top of the patches must stop the
 # comparison; it is synthesized in a folder of its own
 ttl-compare-test: $(SYNTH_NETLIST) $(PLATFORM_STAMP)
 	MAKE="$(MAKE)" PYTHON=$(PYTHON) OLD_NETLIST=$(SYNTH_NETLIST) REGISTERS=$(TTL_REGISTERS) \
 	  PATCHES="$(TTL_PATCHES)" LIBERTY="$(TTL_LIBERTY)" tests/ttl_compare/run.sh
+
+include eco/ttl/layout.mk

@@ -1,0 +1,139 @@
+# the functional ECO on release 1.2's final database, stage by stage under
+# build/ttl/flow, each rerun when its inputs' content changes
+
+TTL_FLOW_DIR := $(TTL_DIR)/flow
+TTL_REPORT_DIR := $(TTL_FLOW_DIR)/reports
+TTL_STAMP_DIR := $(TTL_FLOW_DIR)/stamps
+TTL_START_DB := $(FLOW_DIR)/final.odb
+TTL_START_SPEF := $(FLOW_DIR)/final.spef
+TTL_ECO_THREADS = $(ROUTE_THREADS)
+TTL_STAGE_ENV = PROJECT_DIR=$(PROJECT_DIR) PLATFORM_COPY=$(PLATFORM_COPY) FLOW_DIR=$(TTL_FLOW_DIR) \
+  FLOW_THREADS=$(TTL_ECO_THREADS) FUNC_SDC=$(FUNC_SDC) QT_QPA_PLATFORM=offscreen
+TTL_LEFS = $(PLATFORM_COPY)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_COPY)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(foreach name,$(MACRO_NAMES),$(PLATFORM_COPY)/lef/$(name).lef)
+TTL_FUNCTIONS = $(foreach kind,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT, \
+    $(wildcard $(PLATFORM_COPY)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_*.lib*)))
+TTL_ECO_COMMON = flow/common.tcl flow/settings.tcl flow/backend.tcl eco/ttl/placement.tcl $(PLATFORM_STAMP)
+
+.PHONY: ttl-patch ttl-route ttl-repair ttl-finish ttl-eco
+
+define ttl_run
+	@mkdir -p $(TTL_FLOW_DIR)/logs $(TTL_REPORT_DIR)
+	set -o pipefail; $(TTL_STAGE_ENV) $(2) $(OPENROAD) -no_init -no_splash -exit -threads $(TTL_ECO_THREADS) \
+	  eco/ttl/$(1).tcl 2>&1 | tee $(TTL_FLOW_DIR)/logs/$(1).log
+endef
+
+# the patch: cones of the changed and new registers from the patched netlist,
+# against the cells that the release's final netlist holds
+TTL_PATCH := $(TTL_FLOW_DIR)/patch.txt
+
+$(TTL_STAMP_DIR)/patch_file.sha: $(TTL_SYNTH_NETLIST) $(TTL_COMPARE_DONE) $(FLOW_DIR)/finish.odb FORCE
+	$(call content_stamp,eco/ttl/derive_patch.py $(TTL_SYNTH_NETLIST) $(SYNTH_NETLIST) $(FLOW_DIR)/final.v \
+	  $(TTL_CHANGED_REGISTERS) $(TTL_NEW_REGISTERS) $(TTL_LEFS) $(TTL_FUNCTIONS))
+
+$(TTL_PATCH): $(TTL_STAMP_DIR)/patch_file.sha
+	@mkdir -p $(TTL_REPORT_DIR)
+	grep -oP '^\s+\w+\s+\K\S+(?=\s+\()' $(FLOW_DIR)/final.v | sed 's/^\\//' > $(TTL_FLOW_DIR)/release_cells.txt
+	$(PYTHON) eco/ttl/derive_patch.py --netlist $(TTL_SYNTH_NETLIST) --old-netlist $(SYNTH_NETLIST) \
+	  --database-cells $(TTL_FLOW_DIR)/release_cells.txt --changed $(TTL_CHANGED_REGISTERS) --new $(TTL_NEW_REGISTERS) \
+	  --lef $(TTL_LEFS) --liberty $(TTL_FUNCTIONS) --out $@.new --summary $(TTL_REPORT_DIR)/patch_file.rpt
+	mv $@.new $@
+
+ttl-patch: $(TTL_FLOW_DIR)/patch.odb
+
+$(TTL_STAMP_DIR)/patch.sha: $(TTL_PATCH) FORCE
+	$(call content_stamp,eco/ttl/patch.tcl flow/scan_order.tcl $(TTL_ECO_COMMON) $(FUNC_SDC) $(TTL_PATCH) \
+	  $(TTL_START_DB) $(TTL_START_SPEF))
+
+$(TTL_FLOW_DIR)/patch.odb: $(TTL_STAMP_DIR)/patch.sha
+	$(call ttl_run,patch,TTL_START_DB=$(TTL_START_DB) TTL_START_SPEF=$(TTL_START_SPEF) TTL_PATCH=$(TTL_PATCH))
+
+# routes of the patch's nets, every other net's wires held
+ttl-route: $(TTL_FLOW_DIR)/route.odb
+
+$(TTL_STAMP_DIR)/route.sha: $(TTL_FLOW_DIR)/patch.odb FORCE
+	$(call content_stamp,eco/ttl/route.tcl flow/router_markers.tcl flow/held_route.py $(TTL_ECO_COMMON) \
+	  $(TTL_FLOW_DIR)/patch.odb)
+
+$(TTL_FLOW_DIR)/route.odb: $(TTL_STAMP_DIR)/route.sha
+	$(call ttl_run,route,TTL_STAGE=route TTL_INPUT=patch)
+
+# timing repair of the patch's cells on extracted wires
+ttl-repair: $(TTL_FLOW_DIR)/repair.odb
+
+$(TTL_STAMP_DIR)/repair.sha: $(TTL_FLOW_DIR)/route.odb FORCE
+	$(call content_stamp,eco/ttl/repair.tcl flow/router_markers.tcl flow/held_route.py $(TTL_ECO_COMMON) \
+	  $(FUNC_SDC) $(TTL_FLOW_DIR)/route.odb)
+
+$(TTL_FLOW_DIR)/repair.odb: $(TTL_STAMP_DIR)/repair.sha
+	$(call ttl_run,repair)
+
+# fill, the router's checker, the final database and its GDS
+ttl-finish: $(TTL_FLOW_DIR)/final.gds
+
+$(TTL_STAMP_DIR)/finish.sha: $(TTL_FLOW_DIR)/repair.odb FORCE
+	$(call content_stamp,eco/ttl/finish.tcl flow/router_markers.tcl flow/router_check.tcl flow/held_route.py \
+	  scripts/clock_report.tcl scripts/hold_report.tcl $(TTL_ECO_COMMON) $(FUNC_SDC) $(TTL_FLOW_DIR)/repair.odb)
+
+$(TTL_FLOW_DIR)/finish.odb: $(TTL_STAMP_DIR)/finish.sha
+	$(call ttl_run,finish)
+	set -o pipefail; $(TTL_STAGE_ENV) FLOW_THREADS=$(BACKEND_THREADS) SHIFT_SDC=$(SHIFT_SDC) SHIFT_STAGE=final \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(BACKEND_THREADS) flow/shift.tcl 2>&1 \
+	  | tee $(TTL_FLOW_DIR)/logs/final.shift.log || { rm -f $@; exit 1; }
+
+$(TTL_STAMP_DIR)/gds.sha: $(TTL_FLOW_DIR)/finish.odb FORCE
+	$(call content_stamp,$(TTL_FLOW_DIR)/final.def $(wordlist 2,4,$(GDS_INPUTS)) flow/backend.mk eco/ttl/layout.mk)
+
+$(TTL_FLOW_DIR)/final.gds: $(TTL_STAMP_DIR)/gds.sha
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_COPY)/KLayout/asap7.lyt \
+	  --output $(TTL_FLOW_DIR)/klayout.lyt --lef-files $(abspath $(KLAYOUT_LEFS)) --reference-dir $(TTL_FLOW_DIR)
+	set -o pipefail; GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=terryn_spp \
+	  -rd in_def=$(TTL_FLOW_DIR)/final.def -rd in_files="$(wordlist 3,4,$(GDS_INPUTS))" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(TTL_FLOW_DIR)/klayout.lyt -rd out_file=$(TTL_FLOW_DIR)/final.new.gds \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TTL_FLOW_DIR)/logs/gds.log
+	mv $(TTL_FLOW_DIR)/final.new.gds $@
+
+ttl-eco: ttl-finish
+
+# hand-off views of the ECO's final database, as the release's
+TTL_VIEW_DIR := $(TTL_DIR)/views
+TTL_VIEWS := $(TTL_VIEW_DIR)/terryn_spp.lef $(TTL_VIEW_DIR)/terryn_spp_slow.lib $(TTL_VIEW_DIR)/terryn_spp_fast.lib \
+  $(TTL_VIEW_DIR)/terryn_spp.v $(TTL_VIEW_DIR)/terryn_spp.spef $(TTL_VIEW_DIR)/terryn_spp.gds \
+  $(TTL_VIEW_DIR)/terryn_spp_func.sdc $(TTL_VIEW_DIR)/terryn_spp_shift.sdc
+
+.PHONY: ttl-views ttl-signoff
+
+ttl-views: $(TTL_VIEWS)
+
+define ttl_view
+	@mkdir -p $(TTL_VIEW_DIR) $(TTL_FLOW_DIR)/logs
+	set -o pipefail; $(TTL_STAGE_ENV) VIEW_DIR=$(TTL_VIEW_DIR) VIEW_CORNER=$(1) $(OPENROAD) -no_init -no_splash -exit \
+	  flow/views.tcl 2>&1 | tee $(TTL_FLOW_DIR)/logs/views_$(1).log
+endef
+
+$(TTL_VIEW_DIR)/terryn_spp_slow.lib $(TTL_VIEW_DIR)/terryn_spp.lef $(TTL_VIEW_DIR)/terryn_spp_func.sdc &: \
+    $(TTL_FLOW_DIR)/finish.odb flow/views.tcl $(FUNC_SDC)
+	$(call ttl_view,slow)
+
+$(TTL_VIEW_DIR)/terryn_spp_fast.lib: $(TTL_FLOW_DIR)/finish.odb flow/views.tcl $(FUNC_SDC)
+	$(call ttl_view,fast)
+
+$(TTL_VIEW_DIR)/terryn_spp.v: $(TTL_FLOW_DIR)/finish.odb
+	@mkdir -p $(TTL_VIEW_DIR)
+	cp $(TTL_FLOW_DIR)/final.v $@
+
+$(TTL_VIEW_DIR)/terryn_spp.spef: $(TTL_FLOW_DIR)/finish.odb
+	@mkdir -p $(TTL_VIEW_DIR)
+	cp $(TTL_FLOW_DIR)/final.spef $@
+
+$(TTL_VIEW_DIR)/terryn_spp.gds: $(TTL_FLOW_DIR)/final.gds
+	@mkdir -p $(TTL_VIEW_DIR)
+	cp $< $@
+
+$(TTL_VIEW_DIR)/terryn_spp_shift.sdc: $(SHIFT_SDC)
+	@mkdir -p $(TTL_VIEW_DIR)
+	cp $< $@
+
+# the change's whole sign-off, the command's checks and the project's own
+ttl-signoff: ttl-finish ttl-views
+	eco/ttl/signoff_all.sh

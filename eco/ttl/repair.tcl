@@ -1,0 +1,154 @@
+source $::env(PROJECT_DIR)/flow/backend.tcl
+source $::env(PROJECT_DIR)/flow/router_markers.tcl
+source $::env(PROJECT_DIR)/eco/ttl/placement.tcl
+
+clear_reports repair
+read_stage route
+set block [ord::get_db_block]
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+
+# the patch's cells, which alone may change size
+array set patch_cell {}
+set in [open $report_dir/patch.cells.rpt]
+foreach line [split [string trim [read $in]] \n] {
+  if {[lindex $line 0] eq "added"} {
+    set patch_cell([lindex $line 1]) 1
+  }
+}
+close $in
+if {![array size patch_cell]} {
+  fail "repair: no added cell in $report_dir/patch.cells.rpt"
+}
+
+# timing on the extracted wires of the routed patch
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_parasitics
+set_dont_use $dont_use_cells
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/route.spef
+
+# The resizer estimates the nets that it changes from global routes; the
+# incremental router takes the routed wires as they stand and is never ended
+# here, so that it removes no wire. Every other net keeps its extracted values.
+foreach {layers adjustment} {M2 0.6 M3 0.45 M4-M7 0.2} {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -start_incremental
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/route.spef
+}
+set_propagated_clock [all_clocks]
+check_constraints repair
+report_timing_summary repair.before
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/repair.before.electrical.rpt
+snapshot
+
+# Released cells keep their size, since a wider cell cannot be legalized
+# between neighbours that may not move. The resizer may size the patch's
+# cells and put new buffers on any net.
+set held 0
+foreach inst [$block getInsts] {
+  if {![info exists patch_cell([$inst getName])]} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+puts "repair: $held released cells held, [array size patch_cell] patch cells free"
+
+# Hold is repaired past zero, as in the release's own rounds, because
+# sign-off's fast corner read a few ps below the flow's extraction.
+set repair_setup_margin 3
+set repair_hold_margin 8
+repair_design
+repair_timing -setup -setup_margin $repair_setup_margin
+repair_timing -hold -hold_margin $repair_hold_margin
+report_timing_summary repair.estimated
+
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+
+# new buffers and resized patch cells are legalized, and their nets routed
+set added {}
+set resized 0
+array set target {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists placed($name)]} {
+    lappend added $inst
+  } elseif {[lindex $placed($name) 2] ne [[$inst getMaster] getName]} {
+    if {![info exists patch_cell($name)]} {
+      fail "repair: released cell $name changed from [lindex $placed($name) 2] to [[$inst getMaster] getName]"
+    }
+    lappend added $inst
+    incr resized
+  }
+}
+foreach inst $added {
+  set target([$inst getName]) [centre $inst]
+}
+set lost_fill {}
+if {[llength $added]} {
+  set lost_fill [legalize_new $added target repair]
+}
+set nets [touched_nets]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets [$net getName]
+    }
+  }
+}
+set nets [lsort -unique $nets]
+set out [open $report_dir/repair.nets.rpt w]
+puts $out [join $nets \n]
+close $out
+
+set markers 0
+set routed {}
+foreach name $nets {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    dict set routed $name 1
+  }
+}
+if {[dict size $routed]} {
+  lassign [route_in_rounds $routed 20 repair 3] markers routed
+}
+if {$markers > 0} {
+  fail "repair: the held route left $markers markers, see $report_dir/repair.held.log"
+}
+
+set out [open $report_dir/repair.cells.rpt w]
+foreach inst $added {
+  set name [$inst getName]
+  if {[info exists placed($name)]} {
+    puts $out "resized $name [lindex $placed($name) 2] [[$inst getMaster] getName]"
+  } else {
+    puts $out "added $name [[$inst getMaster] getName]"
+  }
+}
+foreach entry $lost_fill {
+  puts $out "removed_fill [join $entry]"
+}
+close $out
+set out [open $report_dir/repair.summary.rpt w]
+puts $out "cells_added [expr {[llength $added] - $resized}]"
+puts $out "cells_resized $resized"
+puts $out "fill_removed [llength $lost_fill]"
+puts $out "nets_routed [dict size $routed]"
+close $out
+
+write_db $flow_dir/repair.odb.new
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/repair.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/repair.spef
+}
+report_timing_summary repair.after
+file rename -force $flow_dir/repair.odb.new $flow_dir/repair.odb
