@@ -221,3 +221,96 @@ it. Bench runs are named by their ``+test`` plusarg.
        checks after it found 1,147 markers, all at tile edges.
      - ``reports/finish.routed.markers.rpt``, ``reports/finish.filled.markers.rpt`` and ``make
        router-markers-test``; sign-off ``routing`` of run r13
+
+Release 1.3
+-----------
+
+The TTL change of release 1.3 is made as a functional ECO on release 1.2's final database. Its
+plan was reviewed in the same way before the patch was written (T1 to T5), and the ECO's own
+runs showed three more faults of the plan (T6 to T8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - IPv6, UDP checksum 0x1234, VXLAN-GPE, NSH at byte 70 with bytes 0x0F 0xC6 (TTL 63, length
+       6), SI 5, ``k`` = ``w`` = 0. A header stage that forms the UDP term from the SI step alone
+       sends 0x1235, where the halfword's change from 0x0FC6 to 0x0F86 makes it 0x1275 (0x0275
+       from TTL 0).
+     - serious
+     - Every checksum that covers the halfword at ``N`` counts the TTL step (-0x40, or +0xFC0
+       from TTL 0) beside the SI step. The header stage selects the constant 0xFFBE or 0x0FBF
+       for the UDP-over-IPv6 and GRE terms, so no adder level is added.
+     - ``encaps``, ``strips`` and ``exceptions`` with TTL 0, 1, 2 and 63 (the worked example
+       among them); the bench's receiver checks every output checksum by a full sum
+   * - T2
+     - Widening the plan stage's 2-bit TTL field to 6 bits moves the 56 bits above it by four,
+       so flops keep their names but hold other signals, and some move to another lane's clock
+       gate. A cone copy by register name then rewires hundreds of registers.
+     - serious
+     - New fields go at the top of each struct, in the free bits of its top lane, and no field
+       changes width. The patch derivation compares the two netlists register by register
+       (name, clock gate, next-state cone) and stops on any change that
+       ``eco/ttl/registers.txt`` does not list with its reason.
+     - ``make ttl-compare``; ``make ttl-compare-test`` stops on a widened ``ttl_bits`` (57
+       findings name plan register bits) and on an edited netlist
+   * - T3
+     - Two new header-stage flops stitched to their nearest neighbours land in one chain, which
+       then holds 896 flops against 894; stitching by place also ignores the clock net.
+     - serious
+     - New flops join the shortest chains one at a time, each after an anchor flop of that chain
+       on a branch of its own clock gate, or one clocked at most 10 ps later at FF, and take that
+       branch as their clock. A link over 30 um gets a scan buffer at each end.
+     - ``reports/patch.scan.rpt`` and ``reports/scan.chains.rpt`` of the ECO (chains of 896 and
+       897 flops in run r15); the scan shift simulation of the ECO's netlist
+   * - T4
+     - Release 1.2 never reads the byte-``N`` half of the parser's NSH halfword, so its parser
+       registers are not in the released netlist, while the plan counted on them.
+     - minor
+     - The patch makes them live again; they are among the 32 new registers, which the
+       comparison lists and the derivation places.
+     - ``build/ttl/compare/report.txt``, section New registers
+   * - T5
+     - A released driver resized from BUFx2 (0.270 um) to BUFx4 (0.378 um) cannot be legalized
+       between neighbours that may not move.
+     - minor
+     - Only the patch's cells are resized; released cells are held by the resizer, and where
+       they need more a new buffer is added. Every stage checks that no released cell moved.
+     - ``patch`` and ``repair`` stages (``legalize_new``); sign-off ``frozen``
+   * - T6
+     - Synthesis names a flop after the kind that it inferred. In the patched netlist six flops
+       of edit lane 17 changed from ``$_SDFF_PN0_`` to ``$_DFF_P_`` and one the other way, so a
+       match by full name loses seven released flops. A check of ``spp_edit_control`` alone
+       also missed seven bits of the rewrite's stage-1 register whose logic reads the byte-14
+       overlay that release 1.2 never wrote.
+     - moderate
+     - A flop renamed by its kind alone, on the same clock gate and cell, is the same register
+       and stands in the list with its reason; the layout keeps its released name. The
+       comparison runs over the whole netlist, and the rewrite bits are listed.
+     - ``make ttl-compare`` (section Registers renamed by synthesis) and the edited netlist of
+       ``make ttl-compare-test``
+   * - T7
+     - Copying each changed register's fan-in cone whole takes 2,489 gates, 1,677 of which also
+       feed unchanged registers, because the new synthesis maps even unchanged logic
+       differently: only 98 of the cone's gates matched a released gate by structure.
+     - moderate
+     - The derivation stops a cone at every net whose 2,048 random words equal those of a net of
+       the release that the final database still drives, and uses that net. The patch is then
+       767 gates and 32 registers on 808 released nets, and sign-off's equivalence check proves
+       the result against the patched netlist.
+     - ``reports/patch_file.rpt``; sign-off ``equiv`` of the change's level
+   * - T8
+     - Routing the patch's 1,731 nets with every other net's wires held left 216 router markers
+       after 24 passes (run r15): 157 between a routed net and one of 85 held nets, mostly M2
+       shorts and end-of-line keep-outs at the new cells' pins, and the count had stopped
+       falling.
+     - moderate
+     - The held route runs in rounds, and the held nets that a round's markers name are routed
+       with the patch in the next.
+     - ``reports/route.*.held.log`` of run r16

@@ -638,3 +638,79 @@ on the final netlist in Verilator with the kit's cell models, and the dump is cu
 on extracted wires. The target is on standard-cell power, so the fakeram Liberty power is taken
 out of each window's total and reported beside it. The standard cells may draw at most 15% in
 the idle window of what they draw in the busy one.
+
+Release 1.3 ECO
+---------------
+
+Release 1.3 is release 1.2 with the TTL rule of *Terryn-SPP interface*, made as a functional ECO
+on release 1.2's final database. Release 1.2's RTL, bench and flow scripts stay as they are, so
+``make signoff`` still rebuilds its database, and the change lives in ``eco/ttl``. Every stage
+below writes under ``build/ttl`` and reruns only when its inputs' content changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Reads
+     - Writes
+     - Stops on
+   * - ``ttl-source``
+     - release sources, ``eco/ttl/*.patch``
+     - ``build/ttl/src`` with its cases from the patched generator
+     - a patch that does not apply, a generator error
+   * - ``ttl-synth``
+     - the patched RTL, release synthesis settings
+     - ``build/ttl/synth/terryn_spp.v``
+     - a Yosys error
+   * - ``ttl-compare``
+     - both netlists, ``eco/ttl/registers.txt``
+     - ``build/ttl/compare/report.txt`` and the lists of changed and new registers
+     - a removed register, a changed clock gate or cell, an unlisted new or changed register, an
+       undecided proof
+   * - ``ttl-patch``
+     - release ``final.odb``, ``final.spef`` and ``final.v``, the patched netlist, the lists
+     - ``build/ttl/flow/patch.odb``, ``reports/patch.*.rpt``, ``reports/scan.chains.rpt``
+     - a reference to a cell that the database lacks, a new flop with no allowed anchor, a
+       released cell that moved
+   * - ``ttl-route``
+     - ``patch.odb``
+     - ``route.odb``
+     - router markers left after the last round, a net without wires
+   * - ``ttl-repair``
+     - ``route.odb``
+     - ``repair.odb``, timing reports before and after
+     - a released cell that changed size or moved, router markers left
+   * - ``ttl-finish``, ``ttl-views``
+     - ``repair.odb``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``final.gds``,
+       ``build/ttl/views``
+     - as the release's finish stage
+   * - ``ttl-signoff``
+     - all of the above
+     - ``build/signoff/terryn_spp_ttl``
+     - ``eco/ttl/signoff_all.sh``: the level's ``signoff run`` and the own checks
+
+The patch derivation (``eco/ttl/derive_patch.py``) walks back from the D pin of every changed and
+new register through the patched netlist. A walk stops at a register, a macro, a clock gate or a
+port, and at any net whose 2,048 random words equal those of a net of the release that the final
+database still drives. Both netlists are simulated with the same words on their registers,
+macros and ports, and every cell is evaluated by its Liberty function. The gates passed on the way
+are the patch. The random match is a heuristic only; sign-off's equivalence check of the final
+netlist against the patched synthesis decides.
+
+The patch stage (``eco/ttl/patch.tcl``) adds those gates and the new registers as scan flops,
+rewires the changed registers' D pins and removes the gates that are left without loads, back to
+their inputs. New registers join the scan chains one at a time, always one of the shortest, after
+an anchor flop on a branch of their own clock gate or one clocked at most 10 ps later at FF, and
+take that branch as their clock. A link longer than 30 um gets a scan buffer at each end, so that
+the long wires do not load the flops' functional outputs. New cells go to the mean place of the
+cells they connect to and are legalized with every other cell locked. The fill is removed for the
+legalization, and every filler that no new cell covers returns under its own name and place.
+
+The route stage routes the nets whose pins changed with every other net's wires held
+(``flow/held_route.py``), in rounds. The held nets that a round's markers name are routed with the
+patch in the next round, because in run r15 a single round left 216 markers at the new cells'
+pins, most against held wires. The repair stage extracts the routed patch, holds every released
+cell, lets the resizer size the patch's cells and add buffers for slew, setup and hold, legalizes
+what it added or resized, and routes its nets as the route stage does. The finish stage is the
+release's, with the fill of the remaining gaps named apart from the release's fill.

@@ -335,6 +335,12 @@ r08), and passed. ``make views-check-faults``
 shows the check failing on seven bad views, among them a LEF pin moved to another edge, a
 dropped Liberty pin and a setup figure shifted by 2 ps.
 
+Release 1.3 will replace every one of these views, written by ``make ttl-views`` from the final
+database of its ECO to ``build/ttl/views``. The patch adds cells and wires inside the block only:
+the outline, the pins and their order are those of release 1.2, which its ``[frozen]``
+sign-off is to keep, and the power grid is not touched. Release 1.3 has not yet been built to its views (runs r15 and
+r16), so no figure of this document belongs to it.
+
 Open items
 ----------
 

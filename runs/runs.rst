@@ -153,3 +153,23 @@ placed design with macros, taps and repair buffers.
      - 0 router markers; 0 in sign-off, 1,147 at the checker's tile edges
      - 24,453
      - :doc:`r13_held_reroute`
+   * - r14
+     - c419d0e
+     - release 1.2 rebuilt from an empty build folder to ``SIGNOFF PASS``
+     - +4.34 (extracted, sign-off)
+     - 0
+     - +4.45 at FF (sign-off)
+     - 0
+     - 0 in sign-off
+     - 24,453
+     - :doc:`r15_ttl_patch`
+   * - r15
+     - c419d0e with the release 1.3 patch
+     - release 1.3 patch stage on r14's final database; its held route failed
+     - not measured
+     - not measured
+     - not measured
+     - not reported
+     - 216 router markers in the held route
+     - not measured
+     - :doc:`r15_ttl_patch`

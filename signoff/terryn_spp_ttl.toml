@@ -54,3 +54,34 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the scan ports with scan_out tied low"
+
+# The change's own goals, from the patch derivation before any layout work
+# (run r15): 799 new cells, 32 of them registers, 430 released gates left
+# without loads, 1,731 nets touched. The allowances cover two scan buffers for
+# every new register, a quarter of the patch again in repair buffers, fill in
+# the gaps that new cells leave, and the held nets that the held route takes
+# with the patch.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# 799 patch cells, 64 scan buffers, 200 repair buffers and 1,100 fill cells
+[[goal]]
+figure = "cells_added"
+max = 2163
+
+# 430 gates and 1,100 fill cells under new cells
+[[goal]]
+figure = "cells_removed"
+max = 1530
+
+# released cells change flavour only, on the patch's paths; the patch's own
+# cells are new and count as added
+[[goal]]
+figure = "cells_resized"
+max = 200
+
+# 1,731 touched nets and as many again of held neighbours
+[[goal]]
+figure = "nets_rerouted"
+max = 3462

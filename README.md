@@ -15,7 +15,11 @@ with an empty build folder (flow at 8606e85), ended in `SIGNOFF PASS`: 27 checks
 failed, and `signoff/pending` is empty; every own check passed on the final netlist and database.
 `signoff run signoff/terryn_spp.toml --release` on the same database then gave `SIGNOFF PASS`
 (28 passed, the record check among them).
-See `runs/r13_held_reroute.rst`.
+See `runs/r13_held_reroute.rst`. Run r14 repeated it from an empty build folder at 6017c98 with
+the same figures and the same verdict (`runs/r15_ttl_patch.rst`).
+
+Release 1.3, the TTL rule of RFC 8300 made as a functional ECO on release 1.2's database, is in
+progress and **not signed off** (section Release 1.3 below).
 
 Setup and hold pass at every corner and in both modes: +4.34 ps at SS and +4.45 ps at FF on
 extracted wires. The last open check of r10 to r12, one M2 corner-spacing marker on a `scan_en`
@@ -77,7 +81,9 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs:
   set-up script failing on its bad inputs and passing on the installed kit, and
   `make router-markers-test`, the finish stage's parser of the router's checker reports, its
   tile-edge test, its splice of rerouted wires, the checker's own session and the held route's
-  session, on good and bad inputs.
+  session, on good and bad inputs;
+- `make ttl-bench`: the same sign-off groups on release 1.3's patched copy
+  (`signoff run signoff/terryn_spp_ttl.toml --only lock,design,bench,coverage,mutants`).
 
 `make place` builds the placed database; `make scan`, `make cts`, `make route`, `make eco` and
 `make finish` continue to the final database and GDS, and `make scan-shift` shifts a pattern
@@ -92,7 +98,9 @@ bad views.
 project's own checks on the final netlist and database (scan shift, four-state reset simulation,
 SLVT count of every netlist and database, the ECO's included, floorplan and utilization, the
 views check and its bad views, idle power against the sustained workload). On this 15-core
-machine r12 took about three hours for it from an empty build folder: about 25 minutes to the
+machine it has taken three to six hours from an empty build folder: about three hours in r12,
+3 h 25 min in r14, and 352 minutes in a clean clone on another machine of the same kind. In r12 it
+took about 25 minutes to the
 clock tree, 95 in the route stage (73 of them in the detailed router, which peaks at 38 GB), 4 in
 the ECO stage, 16 for the finish stage, the GDS and the views, and 25 for the sign-off run
 (14 minutes) with the own checks beside it; r13 repeated its stages up to the ECO database, took
@@ -118,12 +126,13 @@ stage reruns only when the content of its inputs changes.
 | `rtl/` | SystemVerilog RTL, one module per file; macros, clock gates and the synchronizer behind wrappers |
 | `tb/` | the self-checking top-level bench |
 | `model/` | the reference model and the case generator |
-| `tests/cases/` | generated test cases; `tests/reset_x/` the four-state reset simulation; `tests/faults/` bad inputs for the flow checks; `tests/scan_shift/` and `tests/idle_power/` the netlist simulations' tops and fault cases; `tests/views/` bad hand-off views; `tests/setup_platform/` bad kits for the set-up script; `tests/router_markers/` good and bad reports of the router's checker |
+| `tests/cases/` | generated test cases; `tests/reset_x/` the four-state reset simulation; `tests/faults/` bad inputs for the flow checks; `tests/scan_shift/` and `tests/idle_power/` the netlist simulations' tops and fault cases; `tests/views/` bad hand-off views; `tests/setup_platform/` bad kits for the set-up script; `tests/router_markers/` good and bad reports of the router's checker; `tests/ttl_compare/` a widened field and an edited netlist that stop the register comparison |
 | `constraints/` | SDC of the func and shift modes |
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages: floorplan, power grid, placement, scan, clock tree, routing, ECO, finish and views |
 | `scripts/` | platform set-up, SLVT count, floorplan check, views check, clock and hold-buffer reports, integration figures, reset, scan-shift and idle-power simulations, bump feed points, pictures, the whole sign-off |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | the run table, run records and the layout picture |
+| `eco/ttl/` | release 1.3: the RTL, model and bench patches, the register list, the netlist comparison, the patch derivation and the ECO stages |
 
 ## Open items
 
@@ -166,3 +175,27 @@ and shift SDC) come from r13's final database. None of them is committed. Releas
 went out from the databases of r11 and r12, whose figures r13 repeats but for the wire of
 `net22083` and its one M2 corner-spacing marker, and were not signed off. The records are
 `runs/r13_held_reroute.rst` and `runs/runs.rst`.
+
+## Release 1.3
+
+Release 1.3 adds the TTL rule of RFC 8300 ("Network Service Header (NSH)", section 2.2): a
+forwarded packet leaves with its TTL decremented, an incoming 0 becomes 63, a packet that arrives
+with TTL 1 is an exception to port 255, and the UDP-over-IPv6 and GRE checksums count the TTL
+step (*Terryn-SPP interface*, sections Exceptions and Edit). Release 1.2 stays as it is and
+`make signoff` still rebuilds it; the change is a set of patches in `eco/ttl` that make applies
+to a copy, and an ECO on release 1.2's final database, with its own sign-off level
+(`signoff/terryn_spp_ttl.toml`, whose locked limits equal release 1.2's).
+
+**Release 1.3 is not signed off and not released.** At 374c799 and after:
+
+- The patched RTL, model, cases and bench pass `make ttl-bench` (lock, design, bench, coverage
+  and mutants of `terryn_spp_ttl`), with latency 14 and 500 packets per 1,000 cycles.
+- `make ttl-compare` passes: 224 changed and 32 new registers, each listed with its reason,
+  every other register with its name, clock gate and next-state function; `make
+  ttl-compare-test` shows it stopping on a widened field.
+- The patch is 799 new cells (32 registers) on 808 nets of the release, with 430 released gates
+  left without loads (run r15). The change's goals in `signoff/terryn_spp_ttl.toml` follow
+  from these counts.
+- The ECO's held route left 216 router markers in r15; the route now runs in rounds (run r16).
+  Repair, finish, views and the change's sign-off have not yet run, and the `[frozen]` table of
+  its configuration is not yet written.
