@@ -105,3 +105,21 @@ patch in the next round, three rounds at most, 20 passes each. That run is r16.
 
 Not run in r15: extraction, timing, repair, fill, the router's checker, GDS, views and both
 sign-offs of the change.
+
+Held route in rounds, r16
+-------------------------
+
+``make ttl-route`` at 374c799 (three rounds of 20 passes at most) on r15's patch database. Round 1
+repeated r15's route at 20 passes and ended with 263 markers. Its markers named 92 held nets,
+which round 2 routed with the patch, 1,823 nets in all::
+
+  route: round 1 routed 1731 nets and left 263 markers
+  route: round 2 routed 1823 nets and left 11 markers
+
+Round 2's count fell from 10,550 after the first pass to 292 after the 7th (508 in round 1) and 11
+after the 14th, and stayed between 11 and 14 to the 20th. Ten of the eleven were M2, M3 or M5
+shorts: eight between a routed net and a net still held (six held nets, which round 3 takes),
+and two between two of the patch's nets. One was an M3 spacing marker between a patch net and the
+VDD grid. Each round took about
+35 minutes at 12 threads. Round 3, with the nets of these markers added, was still running when
+this record was written, and its outcome is not recorded here.

@@ -173,3 +173,13 @@ placed design with macros, taps and repair buffers.
      - 216 router markers in the held route
      - not measured
      - :doc:`r15_ttl_patch`
+   * - r16
+     - c419d0e with the release 1.3 patch
+     - release 1.3 held route in rounds; 11 markers after round 2, round 3 not recorded
+     - not measured
+     - not measured
+     - not measured
+     - not reported
+     - 263 router markers after round 1, 11 after round 2
+     - not measured
+     - :doc:`r15_ttl_patch`

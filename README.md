@@ -196,6 +196,7 @@ to a copy, and an ECO on release 1.2's final database, with its own sign-off lev
 - The patch is 799 new cells (32 registers) on 808 nets of the release, with 430 released gates
   left without loads (run r15). The change's goals in `signoff/terryn_spp_ttl.toml` follow
   from these counts.
-- The ECO's held route left 216 router markers in r15; the route now runs in rounds (run r16).
+- The ECO's held route left 216 router markers in r15. Run in rounds (r16), with the held nets
+  of a round's markers routed in the next, it left 263 and then 11.
   Repair, finish, views and the change's sign-off have not yet run, and the `[frozen]` table of
   its configuration is not yet written.
