@@ -312,5 +312,6 @@ runs showed three more faults of the plan (T6 to T8).
        falling.
      - moderate
      - The held route runs in rounds, and the held nets that a round's markers name are routed
-       with the patch in the next.
+       with the patch in the next. In run r16 this took the count from 263 to 11 and then 12, in
+       two small areas; the fault is open.
      - ``reports/route.*.held.log`` of run r16

@@ -120,6 +120,17 @@ Round 2's count fell from 10,550 after the first pass to 292 after the 7th (508 
 after the 14th, and stayed between 11 and 14 to the 20th. Ten of the eleven were M2, M3 or M5
 shorts: eight between a routed net and a net still held (six held nets, which round 3 takes),
 and two between two of the patch's nets. One was an M3 spacing marker between a patch net and the
-VDD grid. Each round took about
-35 minutes at 12 threads. Round 3, with the nets of these markers added, was still running when
-this record was written, and its outcome is not recorded here.
+VDD grid. Round 3 took the
+seven held nets of these markers and routed 1,830 nets; its count fell to 13 by the 16th pass and
+ended at 12::
+
+  route: round 3 routed 1830 nets and left 12 markers
+  route: held route of 1841 nets left 12 router markers, 5849 s
+  FLOW ERROR: route: the held route left 12 markers, see the held logs in build/ttl/flow/reports
+
+Eleven were M2 and M3 shorts and one an M3 spacing marker against VDD. They lie in two small areas,
+x 22 to 25 um and y 180 to 193 um near the west edge, and x 132 to 135 um and y 79 to 117 um, where
+the same places came back in every round with other nets. Adding the held neighbours stopped
+helping after round 2, so the cause is taken to be the room at those places rather than the held
+wires: the next attempt looks at the new cells legalized there and at the layout around the
+markers. The three rounds took 97 minutes at 12 threads, and the stage wrote no database.

@@ -175,11 +175,11 @@ placed design with macros, taps and repair buffers.
      - :doc:`r15_ttl_patch`
    * - r16
      - c419d0e with the release 1.3 patch
-     - release 1.3 held route in rounds; 11 markers after round 2, round 3 not recorded
+     - release 1.3 held route in rounds; failed with 12 markers after round 3
      - not measured
      - not measured
      - not measured
      - not reported
-     - 263 router markers after round 1, 11 after round 2
+     - 263, 11 and 12 router markers after rounds 1 to 3
      - not measured
      - :doc:`r15_ttl_patch`
