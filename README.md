@@ -197,7 +197,6 @@ to a copy, and an ECO on release 1.2's final database, with its own sign-off lev
   left without loads (run r15). The change's goals in `signoff/terryn_spp_ttl.toml` follow
   from these counts.
 - The ECO's held route left 216 router markers in r15. Run in rounds (r16), with the held nets
-  of a round's markers routed in the next, it left 263, 11 and 12, in two small areas that came back in every round, and the
-  stage stopped.
-  Repair, finish, views and the change's sign-off have not yet run, and the `[frozen]` table of
-  its configuration is not yet written.
+  of a round's markers routed in the next, it left 263, 11 and 12, in two small areas that came
+  back in every round, and the stage stopped. Repair, finish, views and the change's sign-off
+  have not yet run, and the `[frozen]` table of its configuration is not yet written.
