@@ -313,5 +313,6 @@ runs showed three more faults of the plan (T6 to T8).
      - moderate
      - The held route runs in rounds, and the held nets that a round's markers name are routed
        with the patch in the next. In run r16 this took the count from 263 to 11 and then 12, in
-       two small areas; the fault is open.
+       the two areas where the new cells sit densest (190 and 89 of 817); the fault is open,
+       and the new cells are to be spread before legalization.
      - ``reports/route.*.held.log`` of run r16

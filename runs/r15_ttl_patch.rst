@@ -131,6 +131,8 @@ ended at 12::
 Eleven were M2 and M3 shorts and one an M3 spacing marker against VDD. They lie in two small areas,
 x 22 to 25 um and y 180 to 193 um near the west edge, and x 132 to 135 um and y 79 to 117 um, where
 the same places came back in every round with other nets. Adding the held neighbours stopped
-helping after round 2, so the cause is taken to be the room at those places rather than the held
-wires: the next attempt looks at the new cells legalized there and at the layout around the
-markers. The three rounds took 97 minutes at 12 threads, and the stage wrote no database.
+helping after round 2. The two areas are where the patch's cells sit densest
+(``reports/patch.cells.rpt``): 190 new cells in the strip x 131 to 137 um, y 77 to 119 um, and 89
+in x 20 to 27 um, y 178 to 195 um, of 817 in all, because each new cell goes to the mean place of
+its neighbours and the edit control's byte-``N`` cells share theirs. The next attempt spreads the
+new cells before legalization rather than routing more nets. The three rounds took 97 minutes at 12 threads, and the stage wrote no database.
