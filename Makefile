@@ -57,9 +57,9 @@ router-markers-test: $(PLATFORM_STAMP)
 	PLATFORM_COPY=$(PLATFORM_COPY) tests/router_markers/run.sh
 
 # the project's own checks
-check: flow-check cases-check reset-x-rtl power-sources-check platform-test router-markers-test ttl-compare-test
+check: flow-check cases-check reset-x-rtl power-sources-check platform-test router-markers-test ttl-compare-test ttl-frozen-test
 
-check-ci: global_place cases-check reset-x-rtl power-sources-check platform-test router-markers-test
+check-ci: global_place cases-check reset-x-rtl power-sources-check platform-test router-markers-test ttl-frozen-test
 	$(PYTHON) scripts/check_floorplan.py --odb $(GLOBAL_PLACED_ODB)
 	$(PYTHON) scripts/count_slvt.py $(SYNTH_NETLIST) $(GLOBAL_PLACED_ODB)
 

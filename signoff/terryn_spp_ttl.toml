@@ -1,4 +1,4 @@
-include = ["signoff/terryn_spp_ttl.limits.toml", "signoff/terryn_spp.power.toml"]
+include = ["signoff/terryn_spp_ttl.limits.toml", "signoff/terryn_spp.power.toml", "signoff/terryn_spp_ttl.frozen.toml"]
 design = "eco/ttl/design.json"
 # 88,000 placed instances: every tool gets three times its default time
 patience = 3

@@ -135,5 +135,36 @@ $(TTL_VIEW_DIR)/terryn_spp_shift.sdc: $(SHIFT_SDC)
 	cp $< $@
 
 # the change's whole sign-off, the command's checks and the project's own
-ttl-signoff: ttl-finish ttl-views
+ttl-signoff: ttl-finish ttl-views ttl-frozen-check
 	eco/ttl/signoff_all.sh
+
+# The [frozen] table of the change's level names the patch's removed gates and
+# new registers. It is generated from the patch stage's cell report and
+# committed; the check stops the sign-off when the committed one is stale.
+TTL_FROZEN := signoff/terryn_spp_ttl.frozen.toml
+
+.PHONY: ttl-frozen ttl-frozen-check ttl-frozen-test
+
+ttl-frozen: $(TTL_FLOW_DIR)/patch.odb
+	$(PYTHON) eco/ttl/frozen_table.py $(TTL_REPORT_DIR)/patch.cells.rpt $(TTL_FROZEN)
+
+ttl-frozen-check: $(TTL_FLOW_DIR)/patch.odb
+	$(PYTHON) eco/ttl/frozen_table.py $(TTL_REPORT_DIR)/patch.cells.rpt $(TTL_FLOW_DIR)/frozen.toml
+	cmp $(TTL_FLOW_DIR)/frozen.toml $(TTL_FROZEN) || \
+	  { echo "FAIL: $(TTL_FROZEN) is not the patch's; make ttl-frozen writes it again"; exit 1; }
+	@echo "PASS: $(TTL_FROZEN) is the patch's"
+
+# the generator stops on a line it does not know and on a report without
+# removed gates, and the comparison stops on a table that lacks one name
+ttl-frozen-test:
+	@rm -rf $(TTL_DIR)/frozen_test && mkdir -p $(TTL_DIR)/frozen_test
+	printf 'added a SDFHx1_ASAP7_75t_R 1.0 2.0\nremoved _1_ AND2x2_ASAP7_75t_R\nmoved b\n' > $(TTL_DIR)/frozen_test/bad.rpt
+	! $(PYTHON) eco/ttl/frozen_table.py $(TTL_DIR)/frozen_test/bad.rpt $(TTL_DIR)/frozen_test/bad.toml
+	printf 'added a SDFHx1_ASAP7_75t_R 1.0 2.0\n' > $(TTL_DIR)/frozen_test/empty.rpt
+	! $(PYTHON) eco/ttl/frozen_table.py $(TTL_DIR)/frozen_test/empty.rpt $(TTL_DIR)/frozen_test/empty.toml
+	printf 'added a SDFHx1_ASAP7_75t_R 1.0 2.0\nremoved _1_ AND2x2_ASAP7_75t_R\nremoved _2_ AND2x2_ASAP7_75t_R\n' \
+	  > $(TTL_DIR)/frozen_test/good.rpt
+	$(PYTHON) eco/ttl/frozen_table.py $(TTL_DIR)/frozen_test/good.rpt $(TTL_DIR)/frozen_test/good.toml
+	grep -v '"_2_"' $(TTL_DIR)/frozen_test/good.toml > $(TTL_DIR)/frozen_test/short.toml
+	! cmp -s $(TTL_DIR)/frozen_test/good.toml $(TTL_DIR)/frozen_test/short.toml
+	@echo "PASS: the frozen table's generator and comparison stop on bad input"

@@ -236,6 +236,10 @@ foreach inst $new_cells {
     fail "patch: [$inst getName] connects to nothing placed"
   }
 }
+# In run r16 the held route's last markers lay where 66 to 93 new cells had
+# gone into 100 um2, in the release's two most crowded areas; at most 5 new
+# cells a 5 um bin is 20 in 100 um2.
+set spread_move [spread_targets $new_cells target 5 5 0.4]
 
 # clock branches below a clock gate: every net of its tree that clocks a
 # scan flop, with those flops

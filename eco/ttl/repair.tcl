@@ -1,6 +1,7 @@
 source $::env(PROJECT_DIR)/flow/backend.tcl
 source $::env(PROJECT_DIR)/flow/router_markers.tcl
 source $::env(PROJECT_DIR)/eco/ttl/placement.tcl
+source $::env(PROJECT_DIR)/eco/ttl/flavour.tcl
 
 clear_reports repair
 read_stage route
@@ -71,21 +72,41 @@ foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
 
-# new buffers and resized patch cells are legalized, and their nets routed
+# What the resizer left is mended by flavour alone, on any cell, released
+# ones too: setup by LVT twins, hold by RVT twins, each within the other's
+# floor. No resizer command follows, since a swap leaves the estimator's view
+# of its pins stale (EST-0104 in the release's run r07).
+set slowed [swap_to_rvt 0 [expr {min(0, [sta::worst_slack -max -scene slow])}] 20]
+set swapped [swap_to_lvt $repair_setup_margin [expr {min(0, [sta::worst_slack -min -scene fast])}] 20]
+puts "repair: $slowed cells swapped from LVT to RVT, $swapped from RVT to LVT"
+report_timing_summary repair.swapped
+
+proc layout_of {master} {
+  return [regsub {_ASAP7_75t_[LR]$} $master {}]
+}
+
+# New buffers and patch cells of a new size are legalized and their nets
+# routed; a released cell may have changed flavour only.
 set added {}
-set resized 0
+set new_count 0
+set resized {}
 array set target {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![info exists placed($name)]} {
     lappend added $inst
-  } elseif {[lindex $placed($name) 2] ne [[$inst getMaster] getName]} {
-    if {![info exists patch_cell($name)]} {
-      fail "repair: released cell $name changed from [lindex $placed($name) 2] to [[$inst getMaster] getName]"
-    }
-    lappend added $inst
-    incr resized
+    incr new_count
+    continue
   }
+  set before [lindex $placed($name) 2]
+  set now [[$inst getMaster] getName]
+  if {$before eq $now} continue
+  lappend resized [list $name $before $now]
+  if {[layout_of $before] eq [layout_of $now]} continue
+  if {![info exists patch_cell($name)]} {
+    fail "repair: released cell $name changed from $before to $now"
+  }
+  lappend added $inst
 }
 foreach inst $added {
   set target([$inst getName]) [centre $inst]
@@ -126,19 +147,22 @@ if {$markers > 0} {
 set out [open $report_dir/repair.cells.rpt w]
 foreach inst $added {
   set name [$inst getName]
-  if {[info exists placed($name)]} {
-    puts $out "resized $name [lindex $placed($name) 2] [[$inst getMaster] getName]"
-  } else {
-    puts $out "added $name [[$inst getMaster] getName]"
+  if {![info exists placed($name)]} {
+    puts $out "added $name [[$inst getMaster] getName] [format %.3f [microns [lindex [centre $inst] 0]]] [format %.3f [microns [lindex [centre $inst] 1]]]"
   }
+}
+foreach entry $resized {
+  puts $out "resized [join $entry]"
 }
 foreach entry $lost_fill {
   puts $out "removed_fill [join $entry]"
 }
 close $out
 set out [open $report_dir/repair.summary.rpt w]
-puts $out "cells_added [expr {[llength $added] - $resized}]"
-puts $out "cells_resized $resized"
+puts $out "cells_added $new_count"
+puts $out "cells_resized [llength $resized]"
+puts $out "flavour_swaps_lvt_to_rvt $slowed"
+puts $out "flavour_swaps_rvt_to_lvt $swapped"
 puts $out "fill_removed [llength $lost_fill]"
 puts $out "nets_routed [dict size $routed]"
 close $out
