@@ -30,14 +30,10 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_dir/route.spef
 
-# The resizer estimates the nets that it changes from global routes; the
-# incremental router takes the routed wires as they stand and is never ended
-# here, so that it removes no wire. Every other net keeps its extracted values.
-foreach {layers adjustment} {M2 0.6 M3 0.45 M4-M7 0.2} {
-  set_global_routing_layer_adjustment $layers $adjustment
-}
-global_route -start_incremental
-estimate_parasitics -global_routing
+# The resizer estimates the nets that it changes from their placement;
+# every other net keeps its extracted values. (The global router's
+# incremental mode holds no routes on a database read from disk: EST-0005.)
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $flow_dir/route.spef
 }
@@ -47,30 +43,61 @@ report_timing_summary repair.before
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/repair.before.electrical.rpt
 snapshot
 
-# Released cells keep their size, since a wider cell cannot be legalized
-# between neighbours that may not move. The resizer may size the patch's
-# cells and put new buffers on any net.
-set held 0
-foreach inst [$block getInsts] {
-  if {![info exists patch_cell([$inst getName])]} {
-    $inst setDoNotTouch 1
-    incr held
-  }
-}
-puts "repair: $held released cells held, [array size patch_cell] patch cells free"
-
+# The resizer works on every net, since a new buffer on a net with a
+# released driver or load needs that cell's pin (with released cells
+# dont_touch, run r17 stopped on RSZ-3006). It removes no buffer, clones no
+# gate and swaps no pins. A released cell that it gave another size then goes
+# back to its own, in the flavour that the resizer chose, since a wider cell
+# cannot be legalized between neighbours that may not move.
 # Hold is repaired past zero, as in the release's own rounds, because
 # sign-off's fast corner read a few ps below the flow's extraction.
 set repair_setup_margin 3
 set repair_hold_margin 8
-repair_design
-repair_timing -setup -setup_margin $repair_setup_margin
-repair_timing -hold -hold_margin $repair_hold_margin
-report_timing_summary repair.estimated
-
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
+proc layout_of {master} {
+  return [regsub {_ASAP7_75t_[LR]$} $master {}]
 }
+proc restore_released_sizes {label} {
+  global placed patch_cell
+  set block [ord::get_db_block]
+  set restored 0
+  set gone {}
+  foreach name [array names placed] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend gone $name
+      continue
+    }
+    if {[info exists patch_cell($name)]} continue
+    set before [lindex $placed($name) 2]
+    set now [[$inst getMaster] getName]
+    if {[layout_of $before] eq [layout_of $now]} continue
+    regexp {_ASAP7_75t_([LR])$} $now -> flavour
+    set back [get_lib_cells -quiet */[layout_of $before]_ASAP7_75t_$flavour]
+    if {![llength $back]} {
+      set back [get_lib_cells */$before]
+    }
+    # database names keep their escapes, which the timer's patterns read
+    set cell [get_cells -quiet $name]
+    if {[llength $cell] != 1} {
+      fail "repair: the timer does not find released cell $name"
+    }
+    replace_cell $cell [lindex $back 0]
+    incr restored
+  }
+  if {[llength $gone]} {
+    fail "repair: $label removed [llength $gone] released cells, first [lrange $gone 0 4]"
+  }
+  puts "repair: $label: $restored released cells back to their own size"
+  return $restored
+}
+repair_design
+repair_timing -setup -setup_margin $repair_setup_margin -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+repair_timing -hold -hold_margin $repair_hold_margin -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+report_timing_summary repair.resizer
+# after the last resizer command, since a swap leaves the estimator's view of
+# its pins stale (EST-0104 in the release's run r07)
+set restored [restore_released_sizes resizer]
+report_timing_summary repair.estimated
 
 # What the resizer left is mended by flavour alone, on any cell, released
 # ones too: setup by LVT twins, hold by RVT twins, each within the other's
@@ -80,10 +107,6 @@ set slowed [swap_to_rvt 0 [expr {min(0, [sta::worst_slack -max -scene slow])}] 2
 set swapped [swap_to_lvt $repair_setup_margin [expr {min(0, [sta::worst_slack -min -scene fast])}] 20]
 puts "repair: $slowed cells swapped from LVT to RVT, $swapped from RVT to LVT"
 report_timing_summary repair.swapped
-
-proc layout_of {master} {
-  return [regsub {_ASAP7_75t_[LR]$} $master {}]
-}
 
 # New buffers and patch cells of a new size are legalized and their nets
 # routed; a released cell may have changed flavour only.
@@ -161,6 +184,7 @@ close $out
 set out [open $report_dir/repair.summary.rpt w]
 puts $out "cells_added $new_count"
 puts $out "cells_resized [llength $resized]"
+puts $out "released_sizes_restored $restored"
 puts $out "flavour_swaps_lvt_to_rvt $slowed"
 puts $out "flavour_swaps_rvt_to_lvt $swapped"
 puts $out "fill_removed [llength $lost_fill]"
