@@ -62,7 +62,7 @@ $(TTL_FLOW_DIR)/route.odb: $(TTL_STAMP_DIR)/route.sha
 ttl-repair: $(TTL_FLOW_DIR)/repair.odb
 
 $(TTL_STAMP_DIR)/repair.sha: $(TTL_FLOW_DIR)/route.odb FORCE
-	$(call content_stamp,eco/ttl/repair.tcl flow/router_markers.tcl flow/held_route.py $(TTL_ECO_COMMON) \
+	$(call content_stamp,eco/ttl/repair.tcl eco/ttl/flavour.tcl eco/ttl/rounds.tcl flow/router_markers.tcl flow/held_route.py $(TTL_ECO_COMMON) \
 	  $(FUNC_SDC) $(TTL_FLOW_DIR)/route.odb)
 
 $(TTL_FLOW_DIR)/repair.odb: $(TTL_STAMP_DIR)/repair.sha

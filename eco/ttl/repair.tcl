@@ -2,6 +2,7 @@ source $::env(PROJECT_DIR)/flow/backend.tcl
 source $::env(PROJECT_DIR)/flow/router_markers.tcl
 source $::env(PROJECT_DIR)/eco/ttl/placement.tcl
 source $::env(PROJECT_DIR)/eco/ttl/flavour.tcl
+source $::env(PROJECT_DIR)/eco/ttl/rounds.tcl
 
 clear_reports repair
 read_stage route
@@ -161,7 +162,7 @@ foreach name $nets {
   }
 }
 if {[dict size $routed]} {
-  lassign [route_in_rounds $routed 20 repair 3] markers routed
+  lassign [route_markers_in_rounds $routed 20 repair 6] markers routed
 }
 if {$markers > 0} {
   fail "repair: the held route left $markers markers, see $report_dir/repair.held.log"
