@@ -4,7 +4,7 @@ source $::env(PROJECT_DIR)/scripts/hold_report.tcl
 source $::env(PROJECT_DIR)/flow/router_markers.tcl
 
 clear_reports finish
-read_stage repair
+read_stage swap
 set block [ord::get_db_block]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 

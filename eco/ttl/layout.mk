@@ -15,7 +15,7 @@ TTL_FUNCTIONS = $(foreach kind,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT, \
     $(wildcard $(PLATFORM_COPY)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_*.lib*)))
 TTL_ECO_COMMON = flow/common.tcl flow/settings.tcl flow/backend.tcl eco/ttl/placement.tcl $(PLATFORM_STAMP)
 
-.PHONY: ttl-patch ttl-route ttl-repair ttl-finish ttl-eco
+.PHONY: ttl-patch ttl-route ttl-repair ttl-swap ttl-finish ttl-eco
 
 define ttl_run
 	@mkdir -p $(TTL_FLOW_DIR)/logs $(TTL_REPORT_DIR)
@@ -68,12 +68,22 @@ $(TTL_STAMP_DIR)/repair.sha: $(TTL_FLOW_DIR)/route.odb FORCE
 $(TTL_FLOW_DIR)/repair.odb: $(TTL_STAMP_DIR)/repair.sha
 	$(call ttl_run,repair)
 
+# flavour swaps on the routed and extracted repair
+ttl-swap: $(TTL_FLOW_DIR)/swap.odb
+
+$(TTL_STAMP_DIR)/swap.sha: $(TTL_FLOW_DIR)/repair.odb FORCE
+	$(call content_stamp,eco/ttl/swap.tcl eco/ttl/flavour.tcl $(TTL_ECO_COMMON) $(FUNC_SDC) \
+	  $(TTL_FLOW_DIR)/repair.odb $(TTL_FLOW_DIR)/repair.spef)
+
+$(TTL_FLOW_DIR)/swap.odb: $(TTL_STAMP_DIR)/swap.sha
+	$(call ttl_run,swap)
+
 # fill, the router's checker, the final database and its GDS
 ttl-finish: $(TTL_FLOW_DIR)/final.gds
 
-$(TTL_STAMP_DIR)/finish.sha: $(TTL_FLOW_DIR)/repair.odb FORCE
+$(TTL_STAMP_DIR)/finish.sha: $(TTL_FLOW_DIR)/swap.odb FORCE
 	$(call content_stamp,eco/ttl/finish.tcl flow/router_markers.tcl flow/router_check.tcl flow/held_route.py \
-	  scripts/clock_report.tcl scripts/hold_report.tcl $(TTL_ECO_COMMON) $(FUNC_SDC) $(TTL_FLOW_DIR)/repair.odb)
+	  scripts/clock_report.tcl scripts/hold_report.tcl $(TTL_ECO_COMMON) $(FUNC_SDC) $(TTL_FLOW_DIR)/swap.odb)
 
 $(TTL_FLOW_DIR)/finish.odb: $(TTL_STAMP_DIR)/finish.sha
 	$(call ttl_run,finish)
