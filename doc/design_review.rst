@@ -227,7 +227,7 @@ Release 1.3
 
 The TTL change of release 1.3 is made as a functional ECO on release 1.2's final database. Its
 plan was reviewed in the same way before the patch was written (T1 to T5), and the ECO's own
-runs showed three more faults of the plan (T6 to T8).
+runs showed four more faults of the plan (T6 to T9).
 
 .. list-table::
    :header-rows: 1
@@ -311,8 +311,24 @@ runs showed three more faults of the plan (T6 to T8).
        shorts and end-of-line keep-outs at the new cells' pins, and the count had stopped
        falling.
      - moderate
-     - The held route runs in rounds, and the held nets that a round's markers name are routed
-       with the patch in the next. In run r16 this took the count from 263 to 11 and then 12, in
-       the two areas where the new cells sit densest (190 and 89 of 817); the fault is open,
-       and the new cells are to be spread before legalization.
-     - ``reports/route.*.held.log`` of run r16
+     - The held route runs in rounds. In run r16, with the held nets that a round's markers name
+       routed with the patch in the next, the count went from 263 to 11 and then 12, in the two
+       areas where the new cells sat densest (190 and 89 of 817), which are also among the
+       release's most used: 39% to 49% of their M3 tracks taken, against a median of 31%. The
+       patch stage now spreads the new cells over 5 um bins, at most five a bin and 40% of its
+       fill, and each round also routes the nets of the cells within 1 um of a marker. In run
+       r17 the route stage's three rounds left 90, 1 and 0 markers.
+     - ``reports/route.*.held.log`` of runs r16 and r17
+   * - T9
+     - The patch joins a new gate to the release's net of the same function, and synthesis leaves
+       the buffering of such nets to the back end. In run r17 the QN net of the released flop
+       ``u_edit_control.u_outcome_p9.g_lane[3].lane_q[44]`` (SDFHx1) took 79 new loads: 1,583 ps
+       of slew and setup at -1,165 ps on the extracted wires. A repair that holds every released
+       cell ``dont_touch`` cannot buffer such a net (RSZ-3006), since the buffer changes the
+       released driver's or load's connection.
+     - serious
+     - The repair stage lets the resizer work on every net, without removing buffers, cloning
+       gates or swapping pins, and after its last command puts each released cell that it sized
+       back to its own size; flavour swaps then mend what is left. In r17: 120 buffers, 2
+       released cells put back, setup +3.57 ps and hold +8.03 ps at FF on estimated wires.
+     - ``reports/repair.*.timing.rpt`` of run r17

@@ -58,22 +58,24 @@ reason = "scan chains are stitched after placement; the RTL declares the scan po
 # The change's own goals, from the patch derivation before any layout work
 # (run r15): 799 new cells, 32 of them registers, 430 released gates left
 # without loads, 1,731 nets touched. The allowances cover two scan buffers for
-# every new register, a quarter of the patch again in repair buffers, fill in
-# the gaps that new cells leave, and the held nets that the held route takes
-# with the patch.
+# every new register, a quarter of the patch again in repair buffers, and the
+# held nets that the held route takes with the patch.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
-# 799 patch cells, 64 scan buffers, 200 repair buffers and 1,100 fill cells
+# 799 patch cells, 64 scan buffers and 200 repair buffers. The first
+# allowance held 1,100 fill cells too, but the frozen check counts no fill
+# (run r17's patch database: 430 cells removed where 1,096 fillers went), so
+# that part is gone.
 [[goal]]
 figure = "cells_added"
-max = 2163
+max = 1063
 
-# 430 gates and 1,100 fill cells under new cells
+# the 430 gates that the patch leaves without loads, and nothing else
 [[goal]]
 figure = "cells_removed"
-max = 1530
+max = 430
 
 # released cells change flavour only, on the patch's paths; the patch's own
 # cells are new and count as added

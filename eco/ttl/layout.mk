@@ -58,12 +58,16 @@ $(TTL_STAMP_DIR)/route.sha: $(TTL_FLOW_DIR)/patch.odb FORCE
 $(TTL_FLOW_DIR)/route.odb: $(TTL_STAMP_DIR)/route.sha
 	$(call ttl_run,route,TTL_STAGE=route TTL_INPUT=patch)
 
+# extraction of the routed patch in a session that writes no database
+$(TTL_FLOW_DIR)/route.spef: $(TTL_FLOW_DIR)/route.odb eco/ttl/extract.tcl
+	$(call ttl_run,extract,TTL_STAGE=route)
+
 # timing repair of the patch's cells on extracted wires
 ttl-repair: $(TTL_FLOW_DIR)/repair.odb
 
-$(TTL_STAMP_DIR)/repair.sha: $(TTL_FLOW_DIR)/route.odb FORCE
+$(TTL_STAMP_DIR)/repair.sha: $(TTL_FLOW_DIR)/route.odb $(TTL_FLOW_DIR)/route.spef FORCE
 	$(call content_stamp,eco/ttl/repair.tcl eco/ttl/flavour.tcl eco/ttl/rounds.tcl flow/router_markers.tcl flow/held_route.py $(TTL_ECO_COMMON) \
-	  $(FUNC_SDC) $(TTL_FLOW_DIR)/route.odb)
+	  $(FUNC_SDC) $(TTL_FLOW_DIR)/route.odb $(TTL_FLOW_DIR)/route.spef)
 
 $(TTL_FLOW_DIR)/repair.odb: $(TTL_STAMP_DIR)/repair.sha
 	$(call ttl_run,repair)

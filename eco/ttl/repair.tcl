@@ -27,9 +27,9 @@ set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 set_parasitics
 set_dont_use $dont_use_cells
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/route.spef
+# the route stage's wires as extracted in a session of their own
+# (eco/ttl/extract.tcl), since extraction here would change the wires that
+# this stage writes back
 
 # The resizer estimates the nets that it changes from their placement;
 # every other net keeps its extracted values. (The global router's
