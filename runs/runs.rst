@@ -183,3 +183,13 @@ placed design with macros, taps and repair buffers.
      - 263, 11 and 12 router markers after rounds 1 to 3
      - not measured
      - :doc:`r15_ttl_patch`
+   * - r17
+     - c419d0e with the release 1.3 patch
+     - release 1.3 ECO with spread cells: held route passed (90, 1, 0 markers), repair and swap passed on a repair database whose wires its extraction had changed; the finish stage's checker found 80,007 markers and was stopped
+     - +3.52 (swap, extracted, flow)
+     - 0
+     - +5.13 at FF (swap, extracted, flow)
+     - not reported
+     - 0 router markers after the route stage's round 3
+     - not measured
+     - :doc:`r17_ttl_eco`

@@ -81,7 +81,8 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs:
   set-up script failing on its bad inputs and passing on the installed kit, and
   `make router-markers-test`, the finish stage's parser of the router's checker reports, its
   tile-edge test, its splice of rerouted wires, the checker's own session and the held route's
-  session, on good and bad inputs;
+  session, on good and bad inputs, and `make ttl-frozen-test`, which shows the generator of
+  release 1.3's frozen table and its staleness check failing on bad input;
 - `make ttl-bench`: the same sign-off groups on release 1.3's patched copy
   (`signoff run signoff/terryn_spp_ttl.toml --only lock,design,bench,coverage,mutants`).
 
@@ -186,7 +187,9 @@ step (*Terryn-SPP interface*, sections Exceptions and Edit). Release 1.2 stays a
 to a copy, and an ECO on release 1.2's final database, with its own sign-off level
 (`signoff/terryn_spp_ttl.toml`, whose locked limits equal release 1.2's).
 
-**Release 1.3 is not signed off and not released.** At 374c799 and after:
+**Release 1.3 is not signed off and not released.** Its ECO has not yet reached a final
+database. The figures below come from runs r15 to r17 at 374c799 to 9c9b7cc
+(`runs/r15_ttl_patch.rst`, `runs/r17_ttl_eco.rst`):
 
 - The patched RTL, model, cases and bench pass `make ttl-bench` (lock, design, bench, coverage
   and mutants of `terryn_spp_ttl`), with latency 14 and 500 packets per 1,000 cycles.
@@ -194,9 +197,23 @@ to a copy, and an ECO on release 1.2's final database, with its own sign-off lev
   every other register with its name, clock gate and next-state function; `make
   ttl-compare-test` shows it stopping on a widened field.
 - The patch is 799 new cells (32 registers) on 808 nets of the release, with 430 released gates
-  left without loads (run r15). The change's goals in `signoff/terryn_spp_ttl.toml` follow
-  from these counts.
-- The ECO's held route left 216 router markers in r15. Run in rounds (r16), with the held nets
-  of a round's markers routed in the next, it left 263, 11 and 12, in two small areas that came
-  back in every round, and the stage stopped. Repair, finish, views and the change's sign-off
-  have not yet run, and the `[frozen]` table of its configuration is not yet written.
+  left without loads. The change's goals in `signoff/terryn_spp_ttl.toml` follow from these
+  counts: cells moved 0, added at most 1,063, removed at most 430, resized at most 200, nets
+  rerouted at most 3,462.
+- The `[frozen]` table (`signoff/terryn_spp_ttl.frozen.toml`, generated from the patch stage's
+  cell report) keeps ports, pins, pin order, outline, placement and the clock tree of release
+  1.2's final database, with the 430 removed gates and the 32 new registers as exceptions.
+  `signoff run --only frozen` passed with it on r17's patch database (cells moved 0,
+  removed 430).
+- r17: the new cells spread over 5 um bins (at most five a bin), and the held route's three
+  rounds left 90, 1 and 0 router markers over 3,366 nets. The repair added 157 buffers (setup
+  from -1,165 ps to +3.57 ps estimated); the held route of its nets, in rounds of the last
+  markers' nets and their neighbours, left 7, 5 and 0 markers. On extracted wires setup read
+  -61.6 ps, and 63 RVT-to-LVT swaps took it to +3.52 ps with hold +5.13 ps at FF (flow figures,
+  not sign-off's).
+- The finish stage then found 80,007 checker markers: the repair stage had written a database
+  whose wires its own extraction had changed. The extraction now runs in a session of its own
+  (9c9b7cc), and the repair and every later stage are to be run again from r17's route
+  database. Finish, views, the change's sign-off, `--release` and the closing run from a clean
+  checkout have not run; `signoff/pending` holds no row of the change because no sign-off run
+  of it exists yet.
