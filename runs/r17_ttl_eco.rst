@@ -166,3 +166,56 @@ at the end already comes after its database is written.
 The route database itself is the router's: its wires for the two nets above equal release
 1.2's. The repair, swap, finish, views and the change's sign-off were started again from it at
 9c9b7cc.
+
+Figures
+-------
+
+Flow figures from the stage reports; no sign-off run of the change exists yet. The repair and
+swap columns are those of the repair database whose wires its extraction had changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (r14)
+     - r17 patch and route
+     - r17 repair and swap
+   * - Cells added
+     - 
+     - 829 (799 from the patch, 30 scan buffers)
+     - 157 buffers more
+   * - Cells removed
+     - 
+     - 430 gates (and 1,096 fill cells, which the frozen check does not count)
+     - none (193 fill cells more)
+   * - Cells resized, moved
+     - 
+     - 0, 0
+     - 2 released cells in flavour by the repair, 63 by the swap; 0 moved
+   * - Nets rerouted
+     - 
+     - 3,366
+     - 757 in the repair's rounds
+   * - Setup WNS, TNS at SS (func)
+     - +4.34 ps, 0 (sign-off)
+     - -1,165 ps, -235.6 ns (extracted, flow)
+     - +3.52 ps, 0 (extracted, flow)
+   * - Hold WNS at FF (func)
+     - +4.45 ps (sign-off)
+     - -12.2 ps (extracted, flow)
+     - +5.13 ps (extracted, flow)
+   * - Scan chains
+     - 9 of 895, 7 of 894
+     - 9 of 897, 7 of 896
+     - unchanged
+   * - Idle power
+     - 9.43%
+     - not measured
+     - not measured
+   * - Minutes at 12 threads
+     - 166 to the GDS
+     - 4 (patch), 96 (route)
+     - 52 (repair), 3 (swap)
+
+Not run in r17: the finish stage past its first check, GDS, views, the change's sign-off and the
+own checks on its final database.
