@@ -227,7 +227,7 @@ Release 1.3
 
 The TTL change of release 1.3 is made as a functional ECO on release 1.2's final database. Its
 plan was reviewed in the same way before the patch was written (T1 to T5), and the ECO's own
-runs showed four more faults of the plan (T6 to T9).
+runs showed five more faults of the plan (T6 to T10).
 
 .. list-table::
    :header-rows: 1
@@ -332,3 +332,15 @@ runs showed four more faults of the plan (T6 to T9).
        back to its own size; flavour swaps then mend what is left. In r17: 120 buffers, 2
        released cells put back, setup +3.57 ps and hold +8.03 ps at FF on estimated wires.
      - ``reports/repair.*.timing.rpt`` of run r17
+   * - T10
+     - The held route's scratch router counts 0 markers where the router's checker over the
+       die finds many. In run r17, after the route and repair stages' rounds had each ended at
+       0, the finish stage's checker found 2,782 markers, 1,329 at its tile edges (1,147 on
+       release 1.2) and 1,453 inside them, naming 1,751 nets: 1,225 corner-spacing and 1,130
+       end-of-line keep-out markers, 1,300 of all between a held and a routed net. The held
+       nets are special nets there, and the scratch router does not judge every rule against
+       their wires.
+     - serious
+     - Open. The rounds are to be judged by the checker's own markers inside its tiles, not by
+       the scratch router's count.
+     - ``reports/finish.routed.markers0.rpt`` of run r17

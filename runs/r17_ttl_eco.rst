@@ -217,5 +217,34 @@ swap columns are those of the repair database whose wires its extraction had cha
      - 4 (patch), 96 (route)
      - 52 (repair), 3 (swap)
 
-Not run in r17: the finish stage past its first check, GDS, views, the change's sign-off and the
+Not run in r17: the finish stage past its first check (below), GDS, views, the change's sign-off and the
 own checks on its final database.
+
+Second repair and finish
+------------------------
+
+At 9c9b7cc, with ``route.spef`` from its own session, the repair repeated its resizer figures
+(157 buffers, 2 released cells put back) and its held route ended::
+
+  repair: round 1 routed 239 nets and left 7 markers
+  repair: round 2 takes 403 nets, 380 of them not routed before
+  repair: round 2 routed 403 nets and left 4 markers
+  repair: round 3 takes 36 nets, 34 of them not routed before
+  repair: round 3 routed 36 nets and left 0 markers
+  timing repair.after: setup_wns_ss -61.53, setup_tns_ss -379.64, hold_wns_ff 5.13, hold_wns_ss 21.02
+  swap: 63 cells swapped from RVT to LVT, hold floor 4.00 ps
+  timing swap.after: setup_wns_ss 3.52, setup_tns_ss 0.00, hold_wns_ff 5.13, hold_wns_ss 21.02
+
+The repair took 44 minutes and routed 678 nets in all. The finish stage's checker then found::
+
+  router markers: round 0, 2782 markers, 1329 of them at tile edges; 1453 inside naming 1751 signal nets, checked in 190 s
+
+against 1,148 on release 1.2's final database. Of the 2,782, 1,225 are corner-spacing and 1,130
+end-of-line keep-out markers, on M3 (1,090), M2 (1,022) and M4 (462). 1,300 lie between a held
+net and one that the change routed, 275 between two routed nets and 62 between two held nets;
+993 name one held net alone and 152 one routed net alone. They cluster in the same crowded areas
+(201 in the 20 um square at x 20, y 180). The scratch router had counted 0 in the last round of
+each stage: held nets are special nets there, and it does not judge every rule against their
+wires (design review T10, open). The finish stage's held reroute of the 1,751 nets was stopped,
+since it would judge its result the same way. The next attempt judges each round by the
+checker's own markers inside its tiles.

@@ -185,11 +185,11 @@ placed design with macros, taps and repair buffers.
      - :doc:`r15_ttl_patch`
    * - r17
      - c419d0e with the release 1.3 patch
-     - release 1.3 ECO with spread cells: held route passed (90, 1, 0 markers), repair and swap passed on a repair database whose wires its extraction had changed; the finish stage's checker found 80,007 markers and was stopped
+     - release 1.3 ECO with spread cells: route and repair stages passed by the held route's own count; the finish stage's checker found 80,007 markers (repair database changed by its extraction), then 2,782 after that fix; stopped in finish
      - +3.52 (swap, extracted, flow)
      - 0
      - +5.13 at FF (swap, extracted, flow)
      - not reported
-     - 0 router markers after the route stage's round 3
+     - 2,782 checker markers (1,329 at tile edges)
      - not measured
      - :doc:`r17_ttl_eco`

@@ -212,8 +212,10 @@ database. The figures below come from runs r15 to r17 at 374c799 to 9c9b7cc
   -61.6 ps, and 63 RVT-to-LVT swaps took it to +3.52 ps with hold +5.13 ps at FF (flow figures,
   not sign-off's).
 - The finish stage then found 80,007 checker markers: the repair stage had written a database
-  whose wires its own extraction had changed. The extraction now runs in a session of its own
-  (9c9b7cc), and the repair and every later stage are to be run again from r17's route
-  database. Finish, views, the change's sign-off, `--release` and the closing run from a clean
-  checkout have not run; `signoff/pending` holds no row of the change because no sign-off run
-  of it exists yet.
+  whose wires its own extraction had changed. With the extraction in a session of its own
+  (9c9b7cc) the repair and swap repeated their figures, and the checker found 2,782 markers,
+  1,329 at its tile edges (1,147 on release 1.2) and 1,453 inside them, mostly corner-spacing
+  and end-of-line markers against held wires, which the held route's own router had not counted
+  (design review T10, open). The finish stage was stopped there. Views, the change's sign-off,
+  `--release` and the closing run from a clean checkout have not run; `signoff/pending` holds
+  no row of the change because no sign-off run of it exists yet.
