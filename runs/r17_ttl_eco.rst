@@ -235,7 +235,7 @@ At 9c9b7cc, with ``route.spef`` from its own session, the repair repeated its re
   swap: 63 cells swapped from RVT to LVT, hold floor 4.00 ps
   timing swap.after: setup_wns_ss 3.52, setup_tns_ss 0.00, hold_wns_ff 5.13, hold_wns_ss 21.02
 
-The repair took 44 minutes and routed 678 nets in all. The finish stage's checker then found::
+The repair took 44 minutes with its extraction and routed 653 nets in all. The finish stage's checker then found::
 
   router markers: round 0, 2782 markers, 1329 of them at tile edges; 1453 inside naming 1751 signal nets, checked in 190 s
 
