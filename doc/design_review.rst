@@ -337,10 +337,20 @@ runs showed five more faults of the plan (T6 to T10).
        die finds many. In run r17, after the route and repair stages' rounds had each ended at
        0, the finish stage's checker found 2,782 markers, 1,329 at its tile edges (1,147 on
        release 1.2) and 1,453 inside them, naming 1,751 nets: 1,225 corner-spacing and 1,130
-       end-of-line keep-out markers, 1,300 of all between a held and a routed net. The held
-       nets are special nets there, and the scratch router does not judge every rule against
-       their wires.
+       end-of-line keep-out markers, 1,300 of all between a held and a routed net. The cause:
+       the held route turns each held net's wire into fixed boxes by the wire's path
+       iterator, which gives its segments and vias but not the router's patches (the wire's
+       RECT opcodes). On r17's swap database 55,805 nets carry patches; on twelve nets
+       counted, the iterator gave exactly their segments and vias. The scratch router thus
+       laid the routed nets beside held wires shorter than the database's.
      - serious
-     - Open. The rounds are to be judged by the checker's own markers inside its tiles, not by
-       the scratch router's count.
-     - ``reports/finish.routed.markers0.rpt`` of run r17
+     - The ECO's held route (``eco/ttl/held_route.py``, through ``eco/ttl/held.tcl``) adds
+       each held net's patches as fixed boxes too. With them, a held route of the 454 nets
+       of 382 inside markers in one cluster (x below 45 um, y 150 to 260 um) of r17's swap
+       database counted 4,402 router markers after its first pass and 20 in its 23rd, when
+       the trial's time limit of 50 minutes stopped it. The finish stage's rounds use it and are
+       judged by the checker's markers inside its tiles. The route and repair stages still
+       use the release's held route (their stamped results of r17 were kept), so their own
+       marker counts are not a judgement; the finish stage's checker is.
+     - ``reports/finish.routed.markers0.rpt`` of run r17 (cause); ``reports/finish.routed.markers.rpt``
+       of run r18 (fix)

@@ -1,7 +1,7 @@
 source $::env(PROJECT_DIR)/flow/backend.tcl
 source $::env(PROJECT_DIR)/scripts/clock_report.tcl
 source $::env(PROJECT_DIR)/scripts/hold_report.tcl
-source $::env(PROJECT_DIR)/flow/router_markers.tcl
+source $::env(PROJECT_DIR)/eco/ttl/held.tcl
 
 clear_reports finish
 read_stage swap
@@ -9,8 +9,13 @@ set block [ord::get_db_block]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
 # the router's checker over the die in a session of its own, and a held
-# reroute of the nets of any marker inside its tiles (flow/router_markers.tcl)
-set reroute_rounds 2
+# reroute of the nets of any marker inside its tiles (flow/router_markers.tcl),
+# in the ECO's held route, which keeps the held nets' patches
+# (eco/ttl/held.tcl). Each round is judged by the checker, not by the scratch
+# router's count: in run r17 the route and repair stages' rounds, in the
+# release's held route, ended at 0 and the checker found 1,453 markers inside
+# its tiles (design review, T10).
+set reroute_rounds 4
 set reroute_form held
 set markers_left [repair_router_markers finish.routed $reroute_rounds 24 $reroute_form]
 puts "finish: $markers_left router markers inside the tiles before fill"

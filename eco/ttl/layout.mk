@@ -86,7 +86,7 @@ $(TTL_FLOW_DIR)/swap.odb: $(TTL_STAMP_DIR)/swap.sha
 ttl-finish: $(TTL_FLOW_DIR)/final.gds
 
 $(TTL_STAMP_DIR)/finish.sha: $(TTL_FLOW_DIR)/swap.odb FORCE
-	$(call content_stamp,eco/ttl/finish.tcl flow/router_markers.tcl flow/router_check.tcl flow/held_route.py \
+	$(call content_stamp,eco/ttl/finish.tcl flow/router_markers.tcl flow/router_check.tcl eco/ttl/held.tcl eco/ttl/held_route.py \
 	  scripts/clock_report.tcl scripts/hold_report.tcl $(TTL_ECO_COMMON) $(FUNC_SDC) $(TTL_FLOW_DIR)/swap.odb)
 
 $(TTL_FLOW_DIR)/finish.odb: $(TTL_STAMP_DIR)/finish.sha
