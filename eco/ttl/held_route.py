@@ -182,7 +182,12 @@ def main():
                     f.write("junction %d %s %s\n" % (decoder.getJunctionValue(), decoder.getLayer().getName(),
                                                      decoder.getWireType()))
                 elif code == op.RULE:
-                    f.write("rule %s\n" % decoder.getRule().getName())
+                    # the decoder gives the rule of one layer; the database
+                    # stores the whole non-default rule by its name. The
+                    # release's held route wrote the layer rule's own object
+                    # name here, which no database holds (run r18, the first
+                    # clock net rerouted)
+                    f.write("rule %s\n" % decoder.getRule().getNonDefaultRule().getName())
                 elif code == op.POINT:
                     f.write("point %d %d %d\n" % (jid, *decoder.getPoint()))
                 elif code == op.POINT_EXT:
