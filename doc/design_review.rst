@@ -340,8 +340,9 @@ runs showed five more faults of the plan (T6 to T10).
        end-of-line keep-out markers, 1,300 of all between a held and a routed net. The cause:
        the held route turns each held net's wire into fixed boxes by the wire's path
        iterator, which gives its segments and vias but not the router's patches (the wire's
-       RECT opcodes). On r17's swap database 55,805 nets carry patches; on twelve nets
-       counted, the iterator gave exactly their segments and vias. The scratch router thus
+       RECT opcodes). On r17's swap database 55,805 nets carry patches; on the first 3,000 of
+       them, with 6,939 patches, the iterator gave as many shapes as each net has segments
+       and vias. The scratch router thus
        laid the routed nets beside held wires shorter than the database's.
      - serious
      - The ECO's held route (``eco/ttl/held_route.py``, through ``eco/ttl/held.tcl``) adds
