@@ -350,8 +350,18 @@ runs showed five more faults of the plan (T6 to T10).
        of 382 inside markers in one cluster (x below 45 um, y 150 to 260 um) of r17's swap
        database counted 4,402 router markers after its first pass and 20 in its 23rd, when
        the trial's time limit of 50 minutes stopped it. The finish stage's rounds use it and are
-       judged by the checker's markers inside its tiles. The route and repair stages still
+       judged by the checker's markers inside its tiles. Run r18's first finish attempt
+       then stopped on a clock net, whose non-default rule neither the release's held route
+       wrote by a name that the database holds nor its splice handed to the wire encoder in
+       the form that the encoder takes; both are mended in the ECO's held route. The route and repair stages still
        use the release's held route (their stamped results of r17 were kept), so their own
-       marker counts are not a judgement; the finish stage's checker is.
+       marker counts are not a judgement; the finish stage's checker is. Still open: after
+       r18's round 0 (1,751 nets routed again, the scratch router counting 92) the checker
+       found 990 markers inside its tiles, 933 of them corner spacing between a routed and a
+       held net and one only between two routed nets. End-of-line keep-out against held wires
+       fell from 1,130 to 15, so that part was the patches; corner spacing against held
+       (special) wires is not counted by the scratch router at all. The rounds go on with the
+       held partners named by the markers; whether they converge, or the last markers need the
+       detailed router over the database itself, is not yet known.
      - ``reports/finish.routed.markers0.rpt`` of run r17 (cause); ``reports/finish.routed.markers.rpt``
        of run r18 (fix)

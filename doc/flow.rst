@@ -746,7 +746,11 @@ router's patches on its wire, so the scratch router counted no marker where the 
 the die later found 1,453 inside its tiles (run r17, design review T10). The ECO's held route
 adds the patches as fixed boxes too. The finish stage runs the checker over the die first,
 routes the nets of the markers inside its tiles again in the ECO's held route, and checks again,
-for up to four rounds before the fill and one after it. The route and repair stages still use
+for up to four rounds before the fill and one after it. The ECO's held route also writes a
+wire's non-default rule by its name and splices it as the rule of its path's layer (the
+release's form failed on the first clock net, run r18), and it keeps each session's wires beside
+a key, the SHA-256 of the session's DEF, net list, script and settings: a later run of the stage
+whose session would have the same key splices those wires and does not route again. The route and repair stages still use
 the release's held route; their marker counts are a guide only, and the finish stage's checker
 decides.
 

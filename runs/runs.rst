@@ -193,3 +193,13 @@ placed design with macros, taps and repair buffers.
      - 2,782 checker markers (1,329 at tile edges)
      - not measured
      - :doc:`r17_ttl_eco`
+   * - r18
+     - c419d0e with the release 1.3 patch
+     - release 1.3 finish stage from r17's swap database with the ECO's held route (held patches kept) and checker-judged rounds; two attempts stopped on a clock net's non-default rule (writer, then splice); the third was in round 1 at the record
+     - +3.52 (r17 swap, extracted, flow)
+     - 0
+     - +5.13 at FF (r17 swap, extracted, flow)
+     - not reported
+     - 990 checker markers inside the tiles after round 0 (1,453 before), 933 of them corner spacing against held wires
+     - not measured
+     - :doc:`r18_ttl_finish`

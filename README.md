@@ -142,6 +142,11 @@ stage reruns only when the content of its inputs changes.
   finish stage lists them and leaves them alone.
 - The held reroute of the finish stage has routed one net of this design (r13); it has not been
   seen on more.
+- The release flow's held route (`flow/held_route.py` and the splice in
+  `flow/router_markers.tcl`) drops the held nets' router patches and cannot carry a net's
+  non-default rule (found in r17 and r18 on the release 1.3 ECO, design review T10). Release
+  1.2's one held net had neither problem (sign-off's routing check found 0), and the release
+  flow is left as it is; the ECO uses its own form (`eco/ttl/held_route.py`, `eco/ttl/held.tcl`).
 - Setup is met by margin, LVT swaps and one later capture clock, not structurally: the worst
   setup path is still the checksum mask of edit stage 9 into `u_csum.u_partial_p10` (64 of the
   100 worst endpoints at the cts stage in r07, r09 and r12, whose cts database r13 repeats; the worst one's launch clock arrives
@@ -188,8 +193,8 @@ to a copy, and an ECO on release 1.2's final database, with its own sign-off lev
 (`signoff/terryn_spp_ttl.toml`, whose locked limits equal release 1.2's).
 
 **Release 1.3 is not signed off and not released.** Its ECO has not yet reached a final
-database. The figures below come from runs r15 to r17 at 374c799 to 9c9b7cc
-(`runs/r15_ttl_patch.rst`, `runs/r17_ttl_eco.rst`):
+database. The figures below come from runs r15 to r18 at 374c799 to dff8e97
+(`runs/r15_ttl_patch.rst`, `runs/r17_ttl_eco.rst`, `runs/r18_ttl_finish.rst`):
 
 - The patched RTL, model, cases and bench pass `make ttl-bench` (lock, design, bench, coverage
   and mutants of `terryn_spp_ttl`), with latency 14 and 500 packets per 1,000 cycles.
@@ -216,6 +221,13 @@ database. The figures below come from runs r15 to r17 at 374c799 to 9c9b7cc
   (9c9b7cc) the repair and swap repeated their figures, and the checker found 2,782 markers,
   1,329 at its tile edges (1,147 on release 1.2) and 1,453 inside them, mostly corner-spacing
   and end-of-line markers against held wires, which the held route's own router had not counted
-  (design review T10, open). The finish stage was stopped there. Views, the change's sign-off,
-  `--release` and the closing run from a clean checkout have not run; `signoff/pending` holds
-  no row of the change because no sign-off run of it exists yet.
+  (design review T10, open). The finish stage was stopped there.
+- r18 (`runs/r18_ttl_finish.rst`, at 04ceffe to dff8e97): the held route dropped the held nets'
+  router patches; the ECO's own held route (`eco/ttl/held_route.py`) keeps them, and the
+  finish stage's rounds are judged by the checker. Round 0 routed the 1,751 nets of the 1,453
+  inside markers again: 990 remain inside the tiles, 933 of them corner spacing between a
+  routed and a held net, which the scratch router does not count against held wires (T10,
+  still open). End-of-line keep-out markers against held wires fell from 1,130 to 15. The
+  finish stage's later rounds, views, the change's sign-off, `--release` and the closing run
+  from a clean checkout have not run; `signoff/pending` holds no row of the change because no
+  sign-off run of it exists yet.
