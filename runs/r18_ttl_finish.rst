@@ -84,7 +84,8 @@ End-of-line keep-out markers fell from 1,130 (r17, before round 0) to 15 against
 that part of T10 was the patches. Corner spacing between a routed wire and a held one was not:
 the scratch router still does not count it against the held (special) wires, and only one
 marker lies between two nets that it routed. Round 1 routes the 1,464 nets that the 990 name,
-held partners among them, and was running when this record was written.
+held partners among them, and was running when this record was written: its scratch router
+counted 962 markers at the start of its 10th pass, 36 minutes in.
 
 Figures
 -------
