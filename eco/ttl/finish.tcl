@@ -14,8 +14,14 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 # (eco/ttl/held.tcl). Each round is judged by the checker, not by the scratch
 # router's count: in run r17 the route and repair stages' rounds, in the
 # release's held route, ended at 0 and the checker found 1,453 markers inside
-# its tiles (design review, T10).
-set reroute_rounds 4
+# its tiles (design review, T10). One round: in run r18 round 0 took the
+# markers inside the tiles from 1,453 to 990, almost all of them corner
+# spacing against held wires, which the scratch router does not judge; round
+# 1's scratch router still counted 904 markers at its tenth pass (36 min), and
+# in run r19 a held route with the held nets kept as fixed regular wiring
+# counted 5,002 markers of its own after its first pass (26 min, 40 GB).
+set reroute_rounds 1
+set held_route_keeps_clocks 1
 set reroute_form held
 set markers_left [repair_router_markers finish.routed $reroute_rounds 24 $reroute_form]
 puts "finish: $markers_left router markers inside the tiles before fill"
@@ -35,9 +41,9 @@ if {[catch {check_placement -verbose} message]} {
   fail "check_placement: $message"
 }
 
-# the checker again with the fill in place, which sign-off reads, and with
-# rerouting allowed one more round where the fill brought markers
-set markers_left [repair_router_markers finish.filled [expr {min(1, $reroute_rounds)}] 24 $reroute_form]
+# the checker again with the fill in place, which sign-off reads; the nets
+# of its markers are not routed again, for the reason above
+set markers_left [repair_router_markers finish.filled 0 24 $reroute_form]
 puts "finish: $markers_left router markers inside the tiles with the fill"
 global_connect
 check_supply_pins
@@ -60,10 +66,8 @@ if {[llength $unrouted]} {
   fail "[llength $unrouted] nets without wires, first [lrange $unrouted 0 4]"
 }
 
-# final views, written ahead of extraction, which drops the router's patches
-write_db $flow_dir/final.odb
-write_def $flow_dir/final.def
-write_verilog -remove_cells [physical_masters] $flow_dir/final.v
+# the database, written ahead of extraction, which drops the router's
+# patches; the close stage (eco/ttl/close.tcl) takes it and its SPEF
 write_db $flow_dir/finish.odb.new
 
 # timing on extracted wires
@@ -75,9 +79,9 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 # extraction alone leaves the timer on estimated wires: the SPEF is read back
 # for each corner
-write_spef $flow_dir/final.spef
+write_spef $flow_dir/finish.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/final.spef
+  read_spef -corner $corner $flow_dir/finish.spef
 }
 set_propagated_clock [all_clocks]
 check_constraints finish

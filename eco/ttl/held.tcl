@@ -24,6 +24,31 @@ proc held_route_key {files settings} {
 
 proc route_held {nets passes label} {
   global flow_dir report_dir platform min_signal_layer max_signal_layer min_clock_layer held_route_adjustments
+  # clock nets stay as the release routed them: a marker that names one
+  # routes its other nets again. In run r19 the finish stage's round 0 routed
+  # 56 clock nets again, among them the trunk net ahead of the clock gate of
+  # u_lookup.u_tmpl_bank0's memory, whose clock came 14 ps later at FF, and
+  # hold into its write data read -6.32 ps.
+  # The finish stage asks for this (held_route_keeps_clocks); the route and
+  # repair stages route the clock nets that take the new registers' pins.
+  set block [ord::get_db_block]
+  set clocks {}
+  foreach name [expr {[info exists ::held_route_keeps_clocks] && $::held_route_keeps_clocks ? [dict keys $nets] : {}}] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      fail "held route: $label: net $name is not in the database"
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend clocks $name
+      set nets [dict remove $nets $name]
+    }
+  }
+  if {[llength $clocks]} {
+    puts "held route: $label: [llength $clocks] clock nets named by markers keep their wires"
+  }
+  if {![dict size $nets]} {
+    return 0
+  }
   set def $flow_dir/$label.held.def
   set list $report_dir/$label.held.nets
   set wires $flow_dir/$label.held.wires

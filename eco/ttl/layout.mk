@@ -15,7 +15,7 @@ TTL_FUNCTIONS = $(foreach kind,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT, \
     $(wildcard $(PLATFORM_COPY)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_*.lib*)))
 TTL_ECO_COMMON = flow/common.tcl flow/settings.tcl flow/backend.tcl eco/ttl/placement.tcl $(PLATFORM_STAMP)
 
-.PHONY: ttl-patch ttl-route ttl-repair ttl-swap ttl-finish ttl-eco
+.PHONY: ttl-patch ttl-route ttl-repair ttl-swap ttl-finish ttl-close ttl-eco
 
 define ttl_run
 	@mkdir -p $(TTL_FLOW_DIR)/logs $(TTL_REPORT_DIR)
@@ -42,7 +42,7 @@ $(TTL_PATCH): $(TTL_STAMP_DIR)/patch_file.sha
 ttl-patch: $(TTL_FLOW_DIR)/patch.odb
 
 $(TTL_STAMP_DIR)/patch.sha: $(TTL_PATCH) FORCE
-	$(call content_stamp,eco/ttl/patch.tcl flow/scan_order.tcl $(TTL_ECO_COMMON) $(FUNC_SDC) $(TTL_PATCH) \
+	$(call content_stamp,eco/ttl/patch.tcl eco/ttl/scan_links.tcl flow/scan_order.tcl $(TTL_ECO_COMMON) $(FUNC_SDC) $(TTL_PATCH) \
 	  $(TTL_START_DB) $(TTL_START_SPEF))
 
 $(TTL_FLOW_DIR)/patch.odb: $(TTL_STAMP_DIR)/patch.sha
@@ -52,7 +52,7 @@ $(TTL_FLOW_DIR)/patch.odb: $(TTL_STAMP_DIR)/patch.sha
 ttl-route: $(TTL_FLOW_DIR)/route.odb
 
 $(TTL_STAMP_DIR)/route.sha: $(TTL_FLOW_DIR)/patch.odb FORCE
-	$(call content_stamp,eco/ttl/route.tcl flow/router_markers.tcl flow/held_route.py $(TTL_ECO_COMMON) \
+	$(call content_stamp,eco/ttl/route.tcl flow/router_markers.tcl eco/ttl/held.tcl eco/ttl/held_route.py $(TTL_ECO_COMMON) \
 	  $(TTL_FLOW_DIR)/patch.odb)
 
 $(TTL_FLOW_DIR)/route.odb: $(TTL_STAMP_DIR)/route.sha
@@ -66,7 +66,7 @@ $(TTL_FLOW_DIR)/route.spef: $(TTL_FLOW_DIR)/route.odb eco/ttl/extract.tcl
 ttl-repair: $(TTL_FLOW_DIR)/repair.odb
 
 $(TTL_STAMP_DIR)/repair.sha: $(TTL_FLOW_DIR)/route.odb $(TTL_FLOW_DIR)/route.spef FORCE
-	$(call content_stamp,eco/ttl/repair.tcl eco/ttl/flavour.tcl eco/ttl/rounds.tcl flow/router_markers.tcl flow/held_route.py $(TTL_ECO_COMMON) \
+	$(call content_stamp,eco/ttl/repair.tcl eco/ttl/flavour.tcl eco/ttl/rounds.tcl flow/router_markers.tcl eco/ttl/held.tcl eco/ttl/held_route.py $(TTL_ECO_COMMON) \
 	  $(FUNC_SDC) $(TTL_FLOW_DIR)/route.odb $(TTL_FLOW_DIR)/route.spef)
 
 $(TTL_FLOW_DIR)/repair.odb: $(TTL_STAMP_DIR)/repair.sha
@@ -82,8 +82,9 @@ $(TTL_STAMP_DIR)/swap.sha: $(TTL_FLOW_DIR)/repair.odb FORCE
 $(TTL_FLOW_DIR)/swap.odb: $(TTL_STAMP_DIR)/swap.sha
 	$(call ttl_run,swap)
 
-# fill, the router's checker, the final database and its GDS
+# fill, the router's checker, the flavour swaps, the final database and its GDS
 ttl-finish: $(TTL_FLOW_DIR)/final.gds
+ttl-close: $(TTL_FLOW_DIR)/close.odb
 
 $(TTL_STAMP_DIR)/finish.sha: $(TTL_FLOW_DIR)/swap.odb FORCE
 	$(call content_stamp,eco/ttl/finish.tcl flow/router_markers.tcl flow/router_check.tcl eco/ttl/held.tcl eco/ttl/held_route.py \
@@ -91,11 +92,20 @@ $(TTL_STAMP_DIR)/finish.sha: $(TTL_FLOW_DIR)/swap.odb FORCE
 
 $(TTL_FLOW_DIR)/finish.odb: $(TTL_STAMP_DIR)/finish.sha
 	$(call ttl_run,finish)
+
+# flavour swaps for the timing that the finish stage's routing changed, and
+# the final database, netlist, DEF and SPEF
+$(TTL_STAMP_DIR)/close.sha: $(TTL_FLOW_DIR)/finish.odb FORCE
+	$(call content_stamp,eco/ttl/close.tcl eco/ttl/flavour.tcl scripts/clock_report.tcl scripts/hold_report.tcl \
+	  $(TTL_ECO_COMMON) $(FUNC_SDC) $(SHIFT_SDC) flow/shift.tcl $(TTL_FLOW_DIR)/finish.odb $(TTL_FLOW_DIR)/finish.spef)
+
+$(TTL_FLOW_DIR)/close.odb: $(TTL_STAMP_DIR)/close.sha
+	$(call ttl_run,close)
 	set -o pipefail; $(TTL_STAGE_ENV) FLOW_THREADS=$(BACKEND_THREADS) SHIFT_SDC=$(SHIFT_SDC) SHIFT_STAGE=final \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(BACKEND_THREADS) flow/shift.tcl 2>&1 \
 	  | tee $(TTL_FLOW_DIR)/logs/final.shift.log || { rm -f $@; exit 1; }
 
-$(TTL_STAMP_DIR)/gds.sha: $(TTL_FLOW_DIR)/finish.odb FORCE
+$(TTL_STAMP_DIR)/gds.sha: $(TTL_FLOW_DIR)/close.odb FORCE
 	$(call content_stamp,$(TTL_FLOW_DIR)/final.def $(wordlist 2,4,$(GDS_INPUTS)) flow/backend.mk eco/ttl/layout.mk)
 
 $(TTL_FLOW_DIR)/final.gds: $(TTL_STAMP_DIR)/gds.sha
@@ -126,17 +136,17 @@ define ttl_view
 endef
 
 $(TTL_VIEW_DIR)/terryn_spp_slow.lib $(TTL_VIEW_DIR)/terryn_spp.lef $(TTL_VIEW_DIR)/terryn_spp_func.sdc &: \
-    $(TTL_FLOW_DIR)/finish.odb flow/views.tcl $(FUNC_SDC)
+    $(TTL_FLOW_DIR)/close.odb flow/views.tcl $(FUNC_SDC)
 	$(call ttl_view,slow)
 
-$(TTL_VIEW_DIR)/terryn_spp_fast.lib: $(TTL_FLOW_DIR)/finish.odb flow/views.tcl $(FUNC_SDC)
+$(TTL_VIEW_DIR)/terryn_spp_fast.lib: $(TTL_FLOW_DIR)/close.odb flow/views.tcl $(FUNC_SDC)
 	$(call ttl_view,fast)
 
-$(TTL_VIEW_DIR)/terryn_spp.v: $(TTL_FLOW_DIR)/finish.odb
+$(TTL_VIEW_DIR)/terryn_spp.v: $(TTL_FLOW_DIR)/close.odb
 	@mkdir -p $(TTL_VIEW_DIR)
 	cp $(TTL_FLOW_DIR)/final.v $@
 
-$(TTL_VIEW_DIR)/terryn_spp.spef: $(TTL_FLOW_DIR)/finish.odb
+$(TTL_VIEW_DIR)/terryn_spp.spef: $(TTL_FLOW_DIR)/close.odb
 	@mkdir -p $(TTL_VIEW_DIR)
 	cp $(TTL_FLOW_DIR)/final.spef $@
 
@@ -182,3 +192,20 @@ ttl-frozen-test:
 	grep -v '"_2_"' $(TTL_DIR)/frozen_test/good.toml > $(TTL_DIR)/frozen_test/short.toml
 	! cmp -s $(TTL_DIR)/frozen_test/good.toml $(TTL_DIR)/frozen_test/short.toml
 	@echo "PASS: the frozen table's generator and comparison stop on bad input"
+
+# the scan links' check, on release 1.2's final database: it passes with the
+# patch stage's link and stops the session with the link that took a hold
+# buffer's functional load along (run r17)
+.PHONY: ttl-scan-link-test
+ttl-scan-link-test: $(FLOW_DIR)/final.odb
+	@mkdir -p $(TTL_DIR)/scan_link_test
+	$(TTL_STAGE_ENV) RELEASE_DB=$(FLOW_DIR)/final.odb SCAN_LINK_FORM=stage $(OPENROAD) -no_init -no_splash -exit \
+	  eco/ttl/scan_link_test.tcl > $(TTL_DIR)/scan_link_test/stage.log 2>&1 || \
+	  { tail -5 $(TTL_DIR)/scan_link_test/stage.log; echo "FAIL: the stage's scan link did not pass"; exit 1; }
+	grep "PASS" $(TTL_DIR)/scan_link_test/stage.log
+	if $(TTL_STAGE_ENV) RELEASE_DB=$(FLOW_DIR)/final.odb SCAN_LINK_FORM=shared $(OPENROAD) -no_init -no_splash -exit \
+	  eco/ttl/scan_link_test.tcl > $(TTL_DIR)/scan_link_test/shared.log 2>&1; then \
+	  echo "FAIL: the check passed a link that took a functional load"; exit 1; fi
+	grep -q "took 1 functional loads off their flops" $(TTL_DIR)/scan_link_test/shared.log || \
+	  { tail -5 $(TTL_DIR)/scan_link_test/shared.log; echo "FAIL: the shared link stopped for another reason"; exit 1; }
+	@echo "PASS: the scan link check passes the stage's link and stops on a link through a shared buffer"

@@ -1,5 +1,6 @@
 source $::env(PROJECT_DIR)/flow/backend.tcl
 source $::env(PROJECT_DIR)/flow/scan_order.tcl
+source $::env(PROJECT_DIR)/eco/ttl/scan_links.tcl
 source $::env(PROJECT_DIR)/eco/ttl/placement.tcl
 
 clear_reports patch
@@ -305,36 +306,6 @@ dict for {index head} $heads {
 set chain_count [dict size $heads]
 puts "patch: $chain_count chains, lengths [lsort -integer -unique [lmap index [dict keys $heads] {set length($index)}]]"
 
-# The first pin on the shift path out of a flop: the next flop's scan input
-# or the scan_out gate's, or the first delay buffer ahead of either.
-proc scan_link {inst} {
-  global next chain_of
-  set block [ord::get_db_block]
-  if {[info exists next([$inst getName])]} {
-    set pin [$next([$inst getName]) findITerm SI]
-  } else {
-    set gate [$block findInst scan_out_gate_$chain_of([$inst getName])]
-    if {$gate eq "NULL"} {
-      fail "patch: no scan_out gate after [$inst getName]"
-    }
-    set pin [$gate findITerm A]
-  }
-  set qn [[$inst findITerm QN] getNet]
-  while {[$pin getNet] ne $qn} {
-    set driver {}
-    foreach iterm [[$pin getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      fail "patch: the shift path after [$inst getName] is not buffers alone"
-    }
-    set pin [$driver findITerm A]
-  }
-  return $pin
-}
-
 # New registers are linked into the chains one at a time, always into one of
 # the shortest, so that the chains stay within one flop of each other. Each
 # is clocked by a branch of its own clock gate and shifts right after an
@@ -415,6 +386,7 @@ proc scan_buffer {from to place} {
   return $buffer
 }
 
+set anchor_loads [dict create]
 set scan_report [open $report_dir/patch.scan.rpt w]
 puts $scan_report "register chain after clock_net late_ps cost_um"
 set waiting [lmap inst $new_registers {$inst getName}]
@@ -433,6 +405,11 @@ while {[llength $waiting]} {
     fail "patch: no allowed anchor on a chain of $shortest flops for any of [llength $waiting] registers, first [lindex $waiting 0]"
   }
   lassign $best cost anchor clock_net late name chain
+  if {![dict exists $anchor_loads [$anchor getName]]} {
+    dict set anchor_loads [$anchor getName] [lmap iterm [functional_loads $anchor] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]
+  }
   set inst [$block findInst $name]
   set waiting [lsearch -all -inline -not -exact $waiting $name]
 
@@ -467,6 +444,8 @@ while {[llength $waiting]} {
   puts $scan_report "$name $chain [$anchor getName] [$clock_net getName] [format %.1f $late] [format %.1f [microns $cost]]"
 }
 close $scan_report
+check_functional_loads $anchor_loads
+puts "patch: the functional loads of [dict size $anchor_loads] anchor flops keep their drivers after the scan links"
 
 # new cells at their targets, legalized with every released cell locked
 set lost_fill [legalize_new $new_cells target patch]

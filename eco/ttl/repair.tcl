@@ -1,5 +1,5 @@
 source $::env(PROJECT_DIR)/flow/backend.tcl
-source $::env(PROJECT_DIR)/flow/router_markers.tcl
+source $::env(PROJECT_DIR)/eco/ttl/held.tcl
 source $::env(PROJECT_DIR)/eco/ttl/placement.tcl
 source $::env(PROJECT_DIR)/eco/ttl/flavour.tcl
 source $::env(PROJECT_DIR)/eco/ttl/rounds.tcl
@@ -91,7 +91,14 @@ proc restore_released_sizes {label} {
   puts "repair: $label: $restored released cells back to their own size"
   return $restored
 }
-repair_design
+# Slew is repaired to 12% under its limit (281.6 ps at SS), above release
+# 1.2's worst extracted slew at sign-off (277.1 ps), so that the release's own
+# nets are left alone: in run r19, repaired to the limit itself, 75 pins read
+# over 320 ps at SS in sign-off, up to 356.7 ps, on nets that the patch had
+# changed and the resizer had seen estimated or before the finish stage's
+# routing.
+set repair_slew_margin 12
+repair_design -slew_margin $repair_slew_margin
 repair_timing -setup -setup_margin $repair_setup_margin -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 repair_timing -hold -hold_margin $repair_hold_margin -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 report_timing_summary repair.resizer

@@ -1,5 +1,5 @@
 source $::env(PROJECT_DIR)/flow/backend.tcl
-source $::env(PROJECT_DIR)/flow/router_markers.tcl
+source $::env(PROJECT_DIR)/eco/ttl/held.tcl
 source $::env(PROJECT_DIR)/eco/ttl/placement.tcl
 
 # the nets of a stage's change, routed with every other net's wires held
