@@ -169,8 +169,31 @@ def output_pins(lef_files):
     return outputs
 
 
-WORDS = 2048
+# Each source net's words come in segments of a different bias: a bit is 1
+# with probability 1/2, then 1/4 and 3/4, 1/8 and 7/8, 1/32 and 31/32, 1/128
+# and 127/128 (AND of k uniform words, and its complement). Words of even
+# bias alone equate nets that differ only where a wide field is all zeros or
+# all ones, such as a checksum-is-zero test: with 2,048 of them, run r19's
+# sign-off equivalence check found 16 checksum-term registers of the header
+# stage with another next state.
+SEGMENT = 1024
+SEGMENTS = [(1, False), (2, False), (2, True), (3, False), (3, True), (5, False), (5, True), (7, False), (7, True)]
+WORDS = SEGMENT * len(SEGMENTS)
 MASK = (1 << WORDS) - 1
+
+
+def biased_word(key):
+    rng = random.Random(key)
+    full = (1 << SEGMENT) - 1
+    word = 0
+    for index, (ands, invert) in enumerate(SEGMENTS):
+        part = full
+        for _ in range(ands):
+            part &= rng.getrandbits(SEGMENT)
+        if invert:
+            part ^= full
+        word |= part << (index * SEGMENT)
+    return word
 FUNCTION_TOKEN = re.compile(r"\s*([A-Za-z_][A-Za-z0-9_]*|[01!*+^()'])")
 
 
@@ -382,7 +405,7 @@ def main():
 
     def source_word(key):
         if key not in random_words:
-            random_words[key] = random.Random(key).getrandbits(WORDS)
+            random_words[key] = biased_word(key)
         return random_words[key]
 
     def source_key(cells, instance, pin):
