@@ -227,7 +227,7 @@ Release 1.3
 
 The TTL change of release 1.3 is made as a functional ECO on release 1.2's final database. Its
 plan was reviewed in the same way before the patch was written (T1 to T5), and the ECO's own
-runs showed five more faults of the plan (T6 to T10).
+runs showed nine more faults of the plan (T6 to T14).
 
 .. list-table::
    :header-rows: 1
@@ -360,8 +360,73 @@ runs showed five more faults of the plan (T6 to T10).
        found 990 markers inside its tiles, 933 of them corner spacing between a routed and a
        held net and one only between two routed nets. End-of-line keep-out against held wires
        fell from 1,130 to 15, so that part was the patches; corner spacing against held
-       (special) wires is not counted by the scratch router at all. The rounds go on with the
-       held partners named by the markers; whether they converge, or the last markers need the
-       detailed router over the database itself, is not yet known.
+       (special) wires is not counted by the scratch router at all. Run r19 showed why, with
+       the router's checker over a 15 um box around one such marker (M3, at 11.754 um, 180.557
+       um, between the held ``_006721_`` and the routed ``_006810_``) on the database after
+       round 0: with every net regular it reports the marker among 36; with every net but
+       ``_006810_`` held as special boxes, as the held route holds them, it reports none; with
+       the held vias written as their layers' boxes too, still none, and four end-of-line
+       markers of its own. The checker, and with it the scratch router, does not judge corner
+       spacing between a regular wire and special shapes. Holding the nets instead as regular
+       wiring marked FIXED (which the router may not rip up) was tried on 437 nets of one
+       cluster: the first pass took 26 minutes at 40 GB and ended with 5,002 markers of the
+       router's own (2,079 shorts among them, where the checker finds 31 on that database),
+       and the trial was stopped. The third attempt thus did not close the markers either;
+       the finish stage keeps one round, and sign-off's routing and DRC checks stay open
+       (``signoff/pending``).
      - ``reports/finish.routed.markers0.rpt`` of run r17 (cause); ``reports/finish.routed.markers.rpt``
-       of run r18 (fix)
+       of runs r18 and r19; run r19's record (the checker and FIXED-wiring trials)
+   * - T11
+     - A new register's scan link was taken at a buffer on the anchor flop's shift path that
+       also drives the anchor's functional load. In run r17's patch, the shift path out of
+       ``u_delay_line.g_tap[3].u_beat.g_lane[2].lane_q[62]`` leaves through the hold buffer
+       ``hold28185``, which also drives the inverter of ``tap_data[1726]``; the link at
+       ``hold28185/A`` put the new register ``u_edit_control.u_header_p4.g_lane[1].lane_q[42]``
+       ahead of that tap data, and the same happened at ``g_lane[4].lane_q[30]``. Run r19's
+       sign-off: equivalence found 18 registers with another next state (two of them these),
+       and the gate-level simulation failed 12 of its 24 runs.
+     - serious
+     - The link is the first pin on the shift path whose net drives the shift path alone
+       (``eco/ttl/scan_links.tcl``). The patch stage records each anchor's functional loads
+       (the input pins that its QN reaches through buffers, scan inputs and scan_out gates
+       aside) before its link, and stops if any of them reaches another driver after the
+       last link.
+     - ``make ttl-scan-link-test``: the check passes the stage's link on release 1.2's
+       database and stops on r17's form (one functional load moved). Read on r17's patch
+       database: 139 functional loads of the 32 anchors, 2 moved.
+   * - T12
+     - The patch derivation reuses a release net wherever its words equal a patched net's,
+       and 2,048 words of even bias cannot tell apart nets that differ only where a field is
+       all zeros or all ones. Run r19's sign-off equivalence found 16 checksum-term registers
+       of ``u_header_p4`` lane 0 with another next state, which no scan link explains (T11
+       accounts for the other two). Words of uneven bias show six nets of r17's patch, in a
+       borrow chain over the parser's ``u_p3`` lane-0 bits 34 to 37, that differ from the
+       release nets they were matched with; that these six account for all 16 registers is
+       shown only by the next sign-off.
+     - serious
+     - Each source's words come in nine segments of 1,024 bits, of bias 1/2, 1/4 and 3/4,
+       1/8 and 7/8, 1/32 and 31/32, 1/128 and 127/128. The derivation then keeps those six
+       nets in the patch: 808 cells on 802 release nets (799 on 808 before). Sign-off's
+       equivalence check remains the proof.
+     - ``reports/patch_file.rpt``; sign-off ``equiv`` and ``rtl`` of the change's level on the
+       next full run
+   * - T13
+     - The finish stage's held route rerouted the clock nets that the checker's markers named:
+       56 in run r19, among them ``delaynet_29_core_clk`` ahead of the clock gate of
+       ``u_lookup.u_tmpl_bank0``'s memory, whose clock then came 14.2 ps later at FF; hold
+       into its write data read -6.32 ps (27 endpoints). Its signal reroutes took setup at SS
+       from +3.52 ps to -14.19 ps.
+     - serious
+     - Clock nets named by markers keep their wires in the finish stage; their signal partners
+       are routed again. A close stage after the finish swaps flavours on the extracted
+       database, hold first and then setup, and writes the final database.
+     - ``reports/close.*.timing.rpt`` of the next full run
+   * - T14
+     - The repair stage repaired slew to the limit itself, on nets that it saw estimated or
+       before the finish stage's routing: run r19's sign-off found 75 pins over 320 ps at SS,
+       up to 356.7 ps (``ttl_105787/B``), and new registers' SE pins at 352.8 ps.
+     - moderate
+     - The repair stage repairs slew to 12% under the limit (281.6 ps at SS), above release
+       1.2's worst extracted slew at sign-off (277.1 ps), so that the release's own nets are
+       left alone.
+     - sign-off ``electrical`` of the change's level on the next full run

@@ -671,7 +671,7 @@ below writes under ``build/ttl`` and reruns only when its inputs' content change
      - release ``final.odb``, ``final.spef`` and ``final.v``, the patched netlist, the lists
      - ``build/ttl/flow/patch.odb``, ``reports/patch.*.rpt``, ``reports/scan.chains.rpt``
      - a reference to a cell that the database lacks, a new flop with no allowed anchor, a
-       released cell that moved
+       scan link that takes a functional load off its flop, a released cell that moved
    * - ``ttl-route``
      - ``patch.odb``
      - ``route.odb``
@@ -689,11 +689,15 @@ below writes under ``build/ttl`` and reruns only when its inputs' content change
      - ``repair.odb``, ``repair.spef``
      - ``swap.odb``, ``reports/swap.cells.rpt``
      - a swap that changes a cell's layout
-   * - ``ttl-finish``, ``ttl-views``
+   * - ``ttl-finish``
      - ``swap.odb``
-     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``final.gds``,
-       ``build/ttl/views``
+     - ``finish.odb``, ``finish.spef``, the checker's reports
      - as the release's finish stage
+   * - ``ttl-close``, ``ttl-views``
+     - ``finish.odb``, ``finish.spef``
+     - ``close.odb``, ``final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``final.gds``,
+       ``reports/close.*``, ``build/ttl/views``
+     - a swap that changes a cell's layout
    * - ``ttl-signoff``
      - all of the above
      - ``build/signoff/terryn_spp_ttl``
@@ -701,9 +705,13 @@ below writes under ``build/ttl`` and reruns only when its inputs' content change
 
 The patch derivation (``eco/ttl/derive_patch.py``) walks back from the D pin of every changed and
 new register through the patched netlist. A walk stops at a register, a macro, a clock gate or a
-port, and at any net whose 2,048 random words equal those of a net of the release that the final
-database still drives. Both netlists are simulated with the same words on their registers,
-macros and ports, and every cell is evaluated by its Liberty function. The gates passed on the way
+port, and at any net whose 9,216 random bits equal those of a net of the release that the final
+database still drives. Both netlists are simulated with the same bits on their registers,
+macros and ports, and every cell is evaluated by its Liberty function. Each source's bits come in
+nine segments of 1,024, of bias 1/2, 1/4 and 3/4, 1/8 and 7/8, 1/32 and 31/32, 1/128 and 127/128:
+with 2,048 bits of even bias, nets that differ only where a field is all zeros or all ones were
+taken for each other, and sign-off's equivalence check of run r19 found 16 registers changed
+(design review T12). The gates passed on the way
 are the patch. The random match is a heuristic only; sign-off's equivalence check of the final
 netlist against the patched synthesis decides.
 
@@ -711,7 +719,12 @@ The patch stage (``eco/ttl/patch.tcl``) adds those gates and the new registers a
 rewires the changed registers' D pins and removes the gates that are left without loads, back to
 their inputs. New registers join the scan chains one at a time, always one of the shortest, after
 an anchor flop on a branch of their own clock gate or one clocked at most 10 ps later at FF, and
-take that branch as their clock. A link longer than 30 um gets a scan buffer at each end, so that
+take that branch as their clock. The link is the first pin on the anchor's shift path whose net
+drives the shift path alone: in run r17 two links were taken at a hold buffer that also drove the
+anchor's tap data, which then came from the new register (design review T11). The stage records
+each anchor's functional loads before its link and stops if any reaches another driver after the
+last one; ``make ttl-scan-link-test`` shows that check passing the stage's link on release 1.2's
+database and stopping on r17's. A link longer than 30 um gets a scan buffer at each end, so that
 the long wires do not load the flops' functional outputs. New cells go first to the mean place of
 the cells they connect to. Then each, in order of name, takes the nearest 5 um bin of the core
 that has room for it: at most five new cells a bin, and new cell area at most 40% of the bin's
@@ -721,7 +734,7 @@ other cell locked. The fill is removed for the legalization, and every filler th
 covers returns under its own name and place.
 
 The route stage routes the nets whose pins changed with every other net's wires held
-(``flow/held_route.py``), in rounds. A round's markers name the nets that the next round routes
+(the ECO's held route, below), in rounds. A round's markers name the nets that the next round routes
 together with the patch. So do the nets of the cells within 1 um of each marker, since in run r15
 a single round left 216 markers at the new cells' pins, most of them against held wires, and in
 r16 a round that added only the marker nets stopped helping. In r17 the three rounds left 90, 1
@@ -729,7 +742,9 @@ and 0 markers.
 
 The repair stage times the routed patch on its extracted wires. The resizer works on every net, since a buffer
 on a net with a released driver or load needs that cell's pin. It estimates the nets that it
-changes from their placement and keeps every other net's extracted values. It removes no buffer,
+changes from their placement and keeps every other net's extracted values, and repairs slew to
+12% under the limit (281.6 ps at SS, above release 1.2's worst of 277.1 ps), since in run r19
+75 pins that it had left under the limit read over it in sign-off (design review T14). It removes no buffer,
 clones no gate and swaps no pins. After its last command every released cell that it sized goes
 back to its own size, in the flavour that it chose. Flavour swaps (LVT and RVT share their
 layout) then mend what the estimate shows left, released cells included. The stage legalizes what it added or
@@ -745,14 +760,26 @@ the release's). The release's held route turns each held net into fixed boxes wi
 router's patches on its wire, so the scratch router counted no marker where the checker over
 the die later found 1,453 inside its tiles (run r17, design review T10). The ECO's held route
 adds the patches as fixed boxes too. The finish stage runs the checker over the die first,
-routes the nets of the markers inside its tiles again in the ECO's held route, and checks again,
-for up to four rounds before the fill and one after it. The ECO's held route also writes a
+routes the nets of the markers inside its tiles again in the ECO's held route, and checks again:
+one round before the fill, and a check after it. Clock nets that the markers name keep their
+wires and their signal partners are routed again, since in run r19 the round's 56 rerouted clock
+nets made a memory's clock 14 ps later at FF (design review T13). The held route does not judge
+corner spacing against held wires, and three attempts have not closed those markers (T10); a
+round costs about an hour and the next did not converge, so the stage stops after one. The ECO's held route also writes a
 wire's non-default rule by its name and splices it as the rule of its path's layer (the
 release's form failed on the first clock net, run r18), and it keeps each session's wires beside
 a key, the SHA-256 of the session's DEF, net list, script and settings: a later run of the stage
-whose session would have the same key splices those wires and does not route again. The route and repair stages still use
-the release's held route; their marker counts are a guide only, and the finish stage's checker
-decides.
+whose session would have the same key splices those wires and does not route again. The route
+and repair stages use it too (the release's until run r19); their marker counts are a guide
+only, and the finish stage's checker decides.
+
+The close stage (``eco/ttl/close.tcl``) reads the finish stage's database and SPEF and swaps
+flavours: LVT cells on the worst hold paths to RVT, to 4 ps at FF with setup kept at or above the
+lower of its figure and 0, then RVT cells on the worst setup paths to LVT, to 3 ps at SS with
+hold kept. It writes the final database, DEF and netlist before extracting, since extraction
+drops the router's patches, then extracts and reports the final timing; the shift mode's
+timing follows in a session of its own. In run r19 the finish stage's routing had taken setup to
+-14.19 ps at SS and hold to -6.32 ps at FF.
 
 The ``[frozen]`` table of the change's level (``signoff/terryn_spp_ttl.frozen.toml``) is
 generated by ``eco/ttl/frozen_table.py`` from the patch stage's cell report and committed.

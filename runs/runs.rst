@@ -203,3 +203,13 @@ placed design with macros, taps and repair buffers.
      - 990 checker markers inside the tiles after round 0 (1,453 before), 933 of them corner spacing against held wires
      - not measured
      - :doc:`r18_ttl_finish`
+   * - r19
+     - c419d0e with the release 1.3 patch
+     - release 1.3 finish stage (one round, r18's round 0 reused) and the change's first sign-off: SIGNOFF FAIL, 18 passed; equivalence found 18 registers changed by the patch (scan links, derivation words), routing, DRC and LVS the held route's corner-spacing and short markers; trials of the checker and of FIXED held wiring
+     - -14.19 (sign-off, SS)
+     - -0.021
+     - -6.32 at FF (sign-off)
+     - not reported
+     - 990 checker markers inside the tiles; sign-off routing 1,036 corner spacing
+     - 12,130 (cells)
+     - :doc:`r19_ttl_signoff`

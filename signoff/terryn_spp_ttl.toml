@@ -55,27 +55,30 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the scan ports with scan_out tied low"
 
-# The change's own goals, from the patch derivation before any layout work
-# (run r15): 799 new cells, 32 of them registers, 430 released gates left
-# without loads, 1,731 nets touched. The allowances cover two scan buffers for
-# every new register, a quarter of the patch again in repair buffers, and the
-# held nets that the held route takes with the patch.
+# The change's own goals, from the patch derivation before any layout work.
+# Run r15 counted 799 new cells, 430 released gates left without loads and
+# 1,731 nets touched; the derivation's words changed after run r19 (design
+# review T12), and run r20's patch stage counts 808 new cells, 32 of them
+# registers, 454 released gates left without loads and 1,743 nets touched.
+# The allowances cover two scan buffers for every new register, a quarter of
+# the patch again in repair buffers, and the held nets that the held route
+# takes with the patch.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
-# 799 patch cells, 64 scan buffers and 200 repair buffers. The first
+# 808 patch cells, 64 scan buffers and 202 repair buffers. The first
 # allowance held 1,100 fill cells too, but the frozen check counts no fill
 # (run r17's patch database: 430 cells removed where 1,096 fillers went), so
 # that part is gone.
 [[goal]]
 figure = "cells_added"
-max = 1063
+max = 1074
 
-# the 430 gates that the patch leaves without loads, and nothing else
+# the 454 gates that the patch leaves without loads, and nothing else
 [[goal]]
 figure = "cells_removed"
-max = 430
+max = 454
 
 # released cells change flavour only, on the patch's paths; the patch's own
 # cells are new and count as added
@@ -83,7 +86,7 @@ max = 430
 figure = "cells_resized"
 max = 200
 
-# 1,731 touched nets and as many again of held neighbours
+# 1,743 touched nets and as many again of held neighbours
 [[goal]]
 figure = "nets_rerouted"
-max = 3462
+max = 3486

@@ -192,19 +192,22 @@ step (*Terryn-SPP interface*, sections Exceptions and Edit). Release 1.2 stays a
 to a copy, and an ECO on release 1.2's final database, with its own sign-off level
 (`signoff/terryn_spp_ttl.toml`, whose locked limits equal release 1.2's).
 
-**Release 1.3 is not signed off and not released.** Its ECO has not yet reached a final
-database. The figures below come from runs r15 to r18 at 374c799 to dff8e97
-(`runs/r15_ttl_patch.rst`, `runs/r17_ttl_eco.rst`, `runs/r18_ttl_finish.rst`):
+**Release 1.3 is not signed off and not released.** Its first sign-off (run r19) failed, and
+the change is being built again with the fixes that it showed. The figures below come from runs
+r15 to r19 at 374c799 to 8ed562d (`runs/r15_ttl_patch.rst`, `runs/r17_ttl_eco.rst`,
+`runs/r18_ttl_finish.rst`, `runs/r19_ttl_signoff.rst`):
 
 - The patched RTL, model, cases and bench pass `make ttl-bench` (lock, design, bench, coverage
   and mutants of `terryn_spp_ttl`), with latency 14 and 500 packets per 1,000 cycles.
 - `make ttl-compare` passes: 224 changed and 32 new registers, each listed with its reason,
   every other register with its name, clock gate and next-state function; `make
   ttl-compare-test` shows it stopping on a widened field.
-- The patch is 799 new cells (32 registers) on 808 nets of the release, with 430 released gates
-  left without loads. The change's goals in `signoff/terryn_spp_ttl.toml` follow from these
-  counts: cells moved 0, added at most 1,063, removed at most 430, resized at most 200, nets
-  rerouted at most 3,462.
+- The patch was 799 new cells (32 registers) on 808 nets of the release, with 430 released gates
+  left without loads (r15 to r19). With the derivation's biased words (design review T12) it is
+  808 new cells on 802 release nets, with 454 gates left without loads and 1,743 nets touched
+  (run r20's patch stage, at 73b34d3). The change's goals in `signoff/terryn_spp_ttl.toml`
+  follow from that count: cells moved 0, added at most 1,074, removed at most 454, resized at
+  most 200, nets rerouted at most 3,486.
 - The `[frozen]` table (`signoff/terryn_spp_ttl.frozen.toml`, generated from the patch stage's
   cell report) keeps ports, pins, pin order, outline, placement and the clock tree of release
   1.2's final database, with the 430 removed gates and the 32 new registers as exceptions.
@@ -228,6 +231,22 @@ database. The figures below come from runs r15 to r18 at 374c799 to dff8e97
   inside markers again: 990 remain inside the tiles, 933 of them corner spacing between a
   routed and a held net, which the scratch router does not count against held wires (T10,
   still open). End-of-line keep-out markers against held wires fell from 1,130 to 15. The
-  finish stage's later rounds, views, the change's sign-off, `--release` and the closing run
-  from a clean checkout have not run; `signoff/pending` holds no row of the change because no
-  sign-off run of it exists yet.
+  finish stage's later rounds did not converge (round 1 at 904 scratch markers in its tenth
+  pass).
+- r19 (`runs/r19_ttl_signoff.rst`, at 8ed562d with the finish stage cut to one round): the
+  change's first sign-off, `SIGNOFF FAIL`, 18 checks passed (frozen among them: no cell moved).
+  It found two faults of the patch: equivalence and RTL comparison showed 18 registers with
+  another next state, two from scan links taken at a hold buffer that also drove the anchor's
+  functional load (T11) and 16 checksum-term bits that the derivation's even-bias words had
+  matched to wrong release nets (T12), so gate-level simulation failed and power and IR could not
+  run. The finish stage's reroute of 56 clock nets and of signal nets took setup to -14.19 ps
+  and hold to -6.32 ps (T13); 75 pins read over the slew limit (T14); nets rerouted 4,729
+  against 3,462. Routing (1,036 corner-spacing markers against held wires and others), DRC's
+  corner-to-corner rules and 23 LVS shorts are T10, which three attempts have not closed: the
+  checker and the scratch router do not judge corner spacing against held (special) wires, and
+  a held route with the held nets as FIXED regular wiring counted 5,002 markers of its own
+  after one pass. Own checks on the ECO: scan shift, reset, SLVT count, floorplan, views and bad
+  views passed.
+- r20, in progress: the change built again from its patch stage with the fixes of T11 to T14
+  (dee1a23, 73b34d3). A closing run from a clean checkout, `--release` and
+  `signoff/pending`'s rows of the change wait for it.
