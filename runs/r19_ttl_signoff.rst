@@ -109,6 +109,17 @@ With round 1 of r18 still at 904 markers in its tenth pass, this is the third at
 not closed the corner-spacing markers; the finish stage keeps one round, and the routing, DRC
 and LVS findings of T10 stay open.
 
+Close stage trial
+-----------------
+
+The new close stage (``eco/ttl/close.tcl``) was run once by hand on a copy of r19's finish
+database and its SPEF, in a folder of its own, at 4 threads: 58 LVT cells went to RVT for hold
+(setup floor -14.19 ps) and 23 RVT cells to LVT for setup (hold floor 0.47 ps). Setup went from
+-14.19 ps to +5.83 ps at SS, hold from -6.32 ps to +0.47 ps at FF, both the same after the
+stage's own extraction; the worst hold path is still ``u_lookup.u_p7_command`` lane 2 into the
+memory of ``u_tmpl_bank0``, whose capture clock the rerouted clock net had delayed. The stage
+took about 6 minutes.
+
 Fixes taken into the next run
 -----------------------------
 
