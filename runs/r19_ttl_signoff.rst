@@ -86,6 +86,13 @@ as excepted), exceptions, clocks, constrained, sdc. Own checks on the ECO's netl
 database: scan shift, four-state reset, SLVT count, floorplan, views and bad views passed; the
 idle-power check was still running when this record was written.
 
+The layout of r19's final database (``r19_ttl_layout.png``, made by ``scripts/pictures.tcl``
+as ``make ttl-pictures`` makes it, from ``build/ttl/flow/final.odb``) is release 1.2's with the
+patch's cells and wires; the markers are too small to show at this scale.
+
+.. image:: r19_ttl_layout.png
+   :width: 600
+
 Trials on the held route's form
 -------------------------------
 

@@ -209,3 +209,9 @@ ttl-scan-link-test: $(FLOW_DIR)/final.odb
 	grep -q "took 1 functional loads off their flops" $(TTL_DIR)/scan_link_test/shared.log || \
 	  { tail -5 $(TTL_DIR)/scan_link_test/shared.log; echo "FAIL: the shared link stopped for another reason"; exit 1; }
 	@echo "PASS: the scan link check passes the stage's link and stops on a link through a shared buffer"
+
+# the change's routed layout and the global router's congestion map
+.PHONY: ttl-pictures
+ttl-pictures: $(TTL_FLOW_DIR)/close.odb
+	ODB=$(TTL_FLOW_DIR)/final.odb OUT=$(TTL_REPORT_DIR)/final QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(BACKEND_THREADS) scripts/pictures.tcl
