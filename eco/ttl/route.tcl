@@ -30,8 +30,11 @@ puts "$stage: [dict size $nets] nets to route"
 
 # In run r15 the first round left 216 markers, 157 of them between a routed
 # net and one of 85 held nets, and the router's count had stopped falling.
+# Up to five rounds: in run r20 (the patch of 808 cells) rounds 1 to 3 left
+# 108, 31 and 1 markers, the last a short between a clock leaf net and a
+# patch net that round 3 had both routed; r17's patch had needed three.
 set started [clock seconds]
-lassign [route_in_rounds $nets 20 $stage 3] markers nets
+lassign [route_in_rounds $nets 20 $stage 5] markers nets
 puts "$stage: held route of [dict size $nets] nets left $markers router markers, [expr {[clock seconds] - $started}] s"
 if {$markers > 0} {
   fail "$stage: the held route left $markers markers, see the held logs in $report_dir"
