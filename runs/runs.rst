@@ -213,3 +213,13 @@ placed design with macros, taps and repair buffers.
      - 990 checker markers inside the tiles; sign-off routing 1,036 corner spacing
      - 12,130 (cells)
      - :doc:`r19_ttl_signoff`
+   * - r20
+     - c419d0e with the release 1.3 patch (biased derivation words)
+     - release 1.3 rebuilt from the patch stage with T11 to T14 fixed; route stage passed in four rounds (the first start stopped at three with one marker); repair, finish, close and sign-off still running at the record
+     - +3.68 (repair, estimated, flow)
+     - 0
+     - +8.02 at FF (repair, estimated, flow)
+     - not reported
+     - route stage: 0 router markers after round 4
+     - not measured
+     - :doc:`r20_ttl_rebuild`
