@@ -54,8 +54,18 @@ Setup on the route stage's extracted wires read -1,102.48 ps at SS before the re
 electrical violations, the patch's new loads on released nets, as in r17), hold -11.98 ps at FF.
 With slew repaired to 12% under the limit (T14) the resizer added 224 cells (r17: 157) and put
 two released cells back to their own size: setup +3.68 ps, hold +8.02 ps at FF on estimated
-wires, and no flavour swap was needed. Its held route's round 1 routed 339 nets and left 35
-markers; round 2 took 726 nets.
+wires, and no flavour swap was needed. Its held route, in the ECO's form now (each round after
+the first routes the last round's marker nets and the nets of the cells beside each marker,
+with every other net held)::
 
-Not yet run when this record was written: the repair's later rounds, the swap, finish and close
-stages, the views and the change's sign-off.
+  repair: round 1 routed 339 nets and left 35 markers
+  repair: round 2 routed 726 nets and left 14 markers
+  repair: round 3 routed 261 nets and left 63 markers
+  repair: round 4 takes 667 nets, 473 of them not routed before
+
+Round 3, with the fewest nets, left the most markers; r17's repair had needed three rounds (7, 5
+and 0). The stage allows six and stops if markers remain after them. Rounds took 20, 33 and 20
+minutes.
+
+Not yet run when this record was written: the repair's rounds from 4, the swap, finish and
+close stages, the views and the change's sign-off.
