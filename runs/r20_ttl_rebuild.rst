@@ -61,11 +61,16 @@ with every other net held)::
   repair: round 1 routed 339 nets and left 35 markers
   repair: round 2 routed 726 nets and left 14 markers
   repair: round 3 routed 261 nets and left 63 markers
-  repair: round 4 takes 667 nets, 473 of them not routed before
+  repair: round 4 routed 667 nets and left 1 markers
+  repair: round 5 routed 79 nets and left 75 markers
+  repair: round 6 takes 543 nets, 210 of them not routed before
 
-Round 3, with the fewest nets, left the most markers; r17's repair had needed three rounds (7, 5
-and 0). The stage allows six and stops if markers remain after them. Rounds took 20, 33 and 20
-minutes.
+The rounds do not converge: the rounds of few nets (261 and 79) left the most markers, those of
+many (726 and 667) the fewest. r17's repair had needed three rounds (7, 5 and 0). The stage
+allows six and stops if markers remain after the sixth. Rounds took 20, 33, 20, 20 and 13
+minutes. A round of few nets holds nearly every neighbour of the markers fixed, and the next
+round takes in the held nets that its markers name; the route stage's form, which routes the
+whole growing set in every round, went 108, 31, 1, 0 in this run.
 
-Not yet run when this record was written: the repair's rounds from 4, the swap, finish and
-close stages, the views and the change's sign-off.
+Not yet run when this record was written: the repair's round 6, the swap, finish and close
+stages, the views and the change's sign-off.

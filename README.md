@@ -251,7 +251,7 @@ r15 to r19 at 374c799 to 8ed562d (`runs/r15_ttl_patch.rst`, `runs/r17_ttl_eco.rs
   with the fixes of T11 to T14 (dee1a23, 73b34d3, 8dd45ff). The patch stage's scan-link check
   passed; the route stage needed four held-route rounds (108, 31, 1 and 0 markers, now up to
   five); the repair added 224 cells for setup +3.68 ps and hold +8.02 ps at FF on estimated
-  wires, and its held route's rounds left 35, 14 and 63 markers (round 4 of at most six was
-  running). Its finish, close and sign-off had not run when this was written. A closing run from a
+  wires, and its held route's rounds left 35, 14, 63, 1 and 75 markers, not converging (round 6
+  of at most six was running). Its finish, close and sign-off had not run when this was written. A closing run from a
   clean checkout and `--release` wait for it; `signoff/pending` holds the change's routing,
   DRC and LVS rows (T10), from r19.
