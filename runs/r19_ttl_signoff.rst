@@ -84,7 +84,8 @@ Passed: lock, size, structure, placement, grid, bench, crossings, macros, design
 corners, coverage, mutants, frozen (cells moved 0, 430 removed, the clock tree's 32 new sinks
 as excepted), exceptions, clocks, constrained, sdc. Own checks on the ECO's netlist and
 database: scan shift, four-state reset, SLVT count, floorplan, views and bad views passed; the
-idle-power check was still running when this record was written.
+idle-power check failed, since the workload does not pass on the ECO's netlist (the faults of
+T11 and T12), after 941 s of build and simulation.
 
 The layout of r19's final database (``r19_ttl_layout.png``, made by ``scripts/pictures.tcl``
 as ``make ttl-pictures`` makes it, from ``build/ttl/flow/final.odb``) is release 1.2's with the

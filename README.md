@@ -246,7 +246,7 @@ r15 to r19 at 374c799 to 8ed562d (`runs/r15_ttl_patch.rst`, `runs/r17_ttl_eco.rs
   checker and the scratch router do not judge corner spacing against held (special) wires, and
   a held route with the held nets as FIXED regular wiring counted 5,002 markers of its own
   after one pass. Own checks on the ECO: scan shift, reset, SLVT count, floorplan, views and bad
-  views passed.
+  views passed; idle power failed with the workload.
 - r20 (`runs/r20_ttl_rebuild.rst`), in progress: the change built again from its patch stage
   with the fixes of T11 to T14 (dee1a23, 73b34d3, 8dd45ff). The patch stage's scan-link check
   passed; the route stage needed four held-route rounds (108, 31, 1 and 0 markers, now up to
