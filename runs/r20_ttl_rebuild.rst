@@ -1,5 +1,5 @@
-Release 1.3 rebuilt from its patch stage, r20 (in progress)
-============================================================
+Release 1.3 rebuilt from its patch stage, r20 (stopped in repair)
+=================================================================
 
 Run r20 builds the change again from its patch stage with the fixes that r19's sign-off showed
 (design review T11 to T14): ``make ttl-signoff`` in the working checkout, started at 7a38363
@@ -63,7 +63,8 @@ with every other net held)::
   repair: round 3 routed 261 nets and left 63 markers
   repair: round 4 routed 667 nets and left 1 markers
   repair: round 5 routed 79 nets and left 75 markers
-  repair: round 6 takes 543 nets, 210 of them not routed before
+  repair: round 6 routed 543 nets and left 24 markers
+  FLOW ERROR: repair: the held route left 24 markers, see build/ttl/flow/reports/repair.held.log
 
 The rounds do not converge: the rounds of few nets (261 and 79) left the most markers, those of
 many (726 and 667) the fewest. r17's repair had needed three rounds (7, 5 and 0). The stage
@@ -72,5 +73,6 @@ minutes. A round of few nets holds nearly every neighbour of the markers fixed, 
 round takes in the held nets that its markers name; the route stage's form, which routes the
 whole growing set in every round, went 108, 31, 1, 0 in this run.
 
-Not yet run when this record was written: the repair's round 6, the swap, finish and close
-stages, the views and the change's sign-off.
+The stage stopped after round 6 (30 minutes) with 24 markers, and r20 with it. Not run: the
+swap, finish and close stages, the views and the change's sign-off. The next attempt gives the
+repair's rounds the route stage's form.

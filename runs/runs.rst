@@ -215,11 +215,11 @@ placed design with macros, taps and repair buffers.
      - :doc:`r19_ttl_signoff`
    * - r20
      - c419d0e with the release 1.3 patch (biased derivation words)
-     - release 1.3 rebuilt from the patch stage with T11 to T14 fixed; route stage passed in four rounds (the first start stopped at three with one marker); repair, finish, close and sign-off still running at the record
+     - release 1.3 rebuilt from the patch stage with T11 to T14 fixed; route stage passed in four rounds (the first start stopped at three with one marker); the repair stage stopped after six held-route rounds with 24 markers (35, 14, 63, 1, 75, 24)
      - +3.68 (repair, estimated, flow)
      - 0
      - +8.02 at FF (repair, estimated, flow)
      - not reported
-     - route stage: 0 router markers after round 4
+     - route stage: 0 router markers after round 4; repair 24 after round 6
      - not measured
      - :doc:`r20_ttl_rebuild`

@@ -247,11 +247,11 @@ r15 to r19 at 374c799 to 8ed562d (`runs/r15_ttl_patch.rst`, `runs/r17_ttl_eco.rs
   a held route with the held nets as FIXED regular wiring counted 5,002 markers of its own
   after one pass. Own checks on the ECO: scan shift, reset, SLVT count, floorplan, views and bad
   views passed; idle power failed with the workload.
-- r20 (`runs/r20_ttl_rebuild.rst`), in progress: the change built again from its patch stage
+- r20 (`runs/r20_ttl_rebuild.rst`), stopped in the repair stage: the change built again from its patch stage
   with the fixes of T11 to T14 (dee1a23, 73b34d3, 8dd45ff). The patch stage's scan-link check
   passed; the route stage needed four held-route rounds (108, 31, 1 and 0 markers, now up to
   five); the repair added 224 cells for setup +3.68 ps and hold +8.02 ps at FF on estimated
-  wires, and its held route's rounds left 35, 14, 63, 1 and 75 markers, not converging (round 6
-  of at most six was running). Its finish, close and sign-off had not run when this was written. A closing run from a
+  wires, but its held route's rounds left 35, 14, 63, 1, 75 and 24 markers, not converging, and
+  the stage stopped after the sixth. Its swap, finish, close and sign-off have not run. A closing run from a
   clean checkout and `--release` wait for it; `signoff/pending` holds the change's routing,
   DRC and LVS rows (T10), from r19.
