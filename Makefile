@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 SIGNOFF_CONFIG := signoff/terryn_spp.toml
 GLOBAL_PLACED_ODB = $(FLOW_DIR)/global_place.odb
 
-.PHONY: all test bench early early-ci check check-ci signoff pictures power-sources power-sources-check platform-test router-markers-test clean
+.PHONY: all test bench early early-ci check check-ci signoff pictures power-sources power-sources-check platform-test router-markers-test antenna-guard-test clean
 
 all: place
 
@@ -56,10 +56,15 @@ platform-test:
 router-markers-test: $(PLATFORM_STAMP)
 	PLATFORM_COPY=$(PLATFORM_COPY) tests/router_markers/run.sh
 
-# the project's own checks
-check: flow-check cases-check reset-x-rtl power-sources-check platform-test router-markers-test ttl-compare-test ttl-frozen-test
+# the antenna guard of the route and finish stages on a clean report and on
+# reports with a finding, without counts, with a repeated count and missing
+antenna-guard-test:
+	tests/antenna_guard/run.sh
 
-check-ci: global_place cases-check reset-x-rtl power-sources-check platform-test router-markers-test ttl-frozen-test
+# the project's own checks
+check: flow-check cases-check reset-x-rtl power-sources-check platform-test router-markers-test antenna-guard-test ttl-compare-test ttl-frozen-test
+
+check-ci: global_place cases-check reset-x-rtl power-sources-check platform-test router-markers-test antenna-guard-test ttl-frozen-test
 	$(PYTHON) scripts/check_floorplan.py --odb $(GLOBAL_PLACED_ODB)
 	$(PYTHON) scripts/count_slvt.py $(SYNTH_NETLIST) $(GLOBAL_PLACED_ODB)
 

@@ -424,7 +424,9 @@ The back-end stages run on 8 threads, the route, ECO and finish stages on 12, an
      - global routing on M2 to M7, repair of slew (40% margin, 15% for capacitance), setup (10 ps margin), hold
        (12 ps margin, 8 ps more at the input ports) and slew again, since hold buffers load the
        nets that they sit on, on global-route parasitics with incremental rerouting, antenna
-       repair, detailed routing
+       repair and ``check_antennas`` on the global route, detailed routing; the antenna guard
+       (``flow/antenna_guard.tcl``) stops the stage unless the check reports 0 net and 0 pin
+       violations
    * - ``eco``
      - rounds of setup, hold and slew repair on the extracted wires of the routed database by
        flavour swaps of logic and clock cells that change no wire (see below); a rerouting round only with
@@ -432,7 +434,8 @@ The back-end stages run on 8 threads, the route, ECO and finish stages on 12, an
    * - ``finish``
      - the router's checker over the die before and after the fill, each time in a session of
        its own; the nets of markers inside its tiles routed again with every other net's wires
-       held (see below); final checks, ``final.odb``, ``final.def``, ``final.v`` and
+       held (see below); final checks (``check_antennas`` under the antenna guard, supplies,
+       unrouted nets), ``final.odb``, ``final.def``, ``final.v`` and
        ``final.gds`` from the ECO database
 
 The tree builder balances the branches of a gated tree coarsely. In run r05 one branch of the

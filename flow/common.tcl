@@ -14,6 +14,8 @@ proc fail {message} {
   exit 1
 }
 
+source $::env(PROJECT_DIR)/flow/antenna_guard.tcl
+
 # standard cells are read ahead of the macros, whose Liberty is in ns: the
 # first library read sets the units of the SDC.
 proc read_technology {} {

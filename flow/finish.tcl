@@ -53,6 +53,7 @@ check_supply_pins
 
 # final checks
 tee -file $report_dir/finish.antenna.rpt {check_antennas -verbose}
+antenna_guard $report_dir/finish.antenna.rpt
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net -error_file $report_dir/finish.$net.rpt} message]} {
     fail "supply $net: $message"

@@ -85,7 +85,7 @@ define run_stage
 	  flow/$(1).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(1).log
 endef
 
-COMMON_INPUTS = flow/common.tcl flow/settings.tcl $(PLATFORM_STAMP)
+COMMON_INPUTS = flow/common.tcl flow/antenna_guard.tcl flow/settings.tcl $(PLATFORM_STAMP)
 floorplan_INPUTS = $(COMMON_INPUTS) $(FUNC_SDC) $(SYNTH_NETLIST)
 pdn_INPUTS = $(COMMON_INPUTS) $(FLOW_DIR)/floorplan.odb
 global_place_INPUTS = $(COMMON_INPUTS) $(FUNC_SDC) $(FLOW_DIR)/pdn.odb

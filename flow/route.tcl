@@ -63,8 +63,12 @@ report_timing_summary route.global
 
 # antenna repair
 # the kit has no antenna diode and its technology LEF no antenna ratio, so
-# the repair is expected to find nothing; any finding stops the stage
-tee -file $report_dir/route.antenna_global.rpt {repair_antennas -iterations 5}
+# the repair is expected to find nothing. repair_antennas reports no count,
+# so check_antennas counts on the global route after it, and the antenna
+# guard stops the stage on any finding or on a report without its counts.
+tee -file $report_dir/route.antenna_repair.rpt {repair_antennas -iterations 5}
+tee -file $report_dir/route.antenna_global.rpt {check_antennas -verbose}
+antenna_guard $report_dir/route.antenna_global.rpt
 check_placement
 
 # detailed route

@@ -13,7 +13,7 @@ TTL_LEFS = $(PLATFORM_COPY)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_COPY)
   $(foreach name,$(MACRO_NAMES),$(PLATFORM_COPY)/lef/$(name).lef)
 TTL_FUNCTIONS = $(foreach kind,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT, \
     $(wildcard $(PLATFORM_COPY)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_*.lib*)))
-TTL_ECO_COMMON = flow/common.tcl flow/settings.tcl flow/backend.tcl eco/ttl/placement.tcl $(PLATFORM_STAMP)
+TTL_ECO_COMMON = flow/common.tcl flow/antenna_guard.tcl flow/settings.tcl flow/backend.tcl eco/ttl/placement.tcl $(PLATFORM_STAMP)
 
 .PHONY: ttl-patch ttl-route ttl-repair ttl-swap ttl-finish ttl-close ttl-eco
 
