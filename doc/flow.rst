@@ -123,9 +123,9 @@ reads the ns-based fakeram Liberty first is caught. The flow reads the standard 
      - Ports
    * - ``func`` (``constraints/terryn_spp_func.sdc``)
      - ``core_clk``, 1176 ps on ``core_clk``
-     - none
+     - ``scan_en`` = 0, ``test_mode`` = 0
      - ``in_*``, ``scan_in``: 0 to 470 ps. ``out_*``, ``scan_out``: 0 to 590 ps.
-       ``test_mode``, ``scan_en``: 0 ps.
+       ``test_mode``, ``scan_en``: no delay.
    * - ``shift`` (``constraints/terryn_spp_shift.sdc``)
      - ``scan_clk``, 10000 ps on ``core_clk``
      - ``scan_en`` = 1, ``test_mode`` = 1
@@ -136,9 +136,10 @@ driven by ``BUFx2_ASAP7_75t_R``, every output carries 4 fF, cells and nets are d
 and late, and the fakeram cells by 10% (they have a typical view only). Port delays count from the
 mean clock arrival (``at_mean_arrival`` of the sign-off's ``sdc.tcl``). ``rst_n`` is asynchronous: it
 carries a ``set_max_delay 800 -ignore_clock_latency`` bound and a hold false path. ``test_mode``
-and ``scan_en`` are static in mission mode. The func mode times them from the mean clock edge with
-no outside delay, so that the flow also repairs the paths that test and shift use (``scan_en``
-reaches every scan flop) without charging them the datapath's external budget.
+and ``scan_en`` are tied low by the chip in functional operation, and the func mode holds both at
+0 by case analysis and gives them no delay, so it does not time their paths. The ``scan_en`` tree
+and the scan paths are timed only in the flow's own shift session, which leaves ``scan_en`` free
+with a delay of 0 ps from the mean clock edge (see Back end).
 
 The flow wraps the SDC queries (``get_ports``, ``get_pins``, ``get_cells``, ``get_nets``,
 ``get_clocks``, ``get_lib_cells``) while it reads a file, and a query that finds nothing stops

@@ -175,7 +175,7 @@ section Reset.
      - In reset
    * - ``in_*``
      - ignored. After release, the first beat that can be taken is sampled four edges after the
-       first edge with ``rst_n`` high
+       first edge with ``rst_n`` high (two with ``test_mode`` high)
    * - ``out_valid`` and the other ``out_*`` control outputs
      - low, except for one closing beat when a packet was open at the first edge in reset
    * - ``out_data``
@@ -226,7 +226,7 @@ modes, and only the flow's own shift check times its paths, at the 100 MHz scan 
 therefore switch at scan speed.
 
 In shift mode r06 met setup at every corner, with +279.8 ps at SS as the worst, on the 800 ps
-bound of ``rst_n``. Hold in shift misses on the same input paths as in func (see Open items). The
+bound of ``rst_n``. Hold in shift was met at every corner in r13, as in func (see Open items). The
 shift simulation of the final netlist passed on all 16 chains.
 
 Power

@@ -103,6 +103,8 @@ Ports
      - 512
      - Packet bytes, ordered as ``in_data``.
 
+While ``in_valid`` is low, every other ingress input is ignored.
+
 When ``out_valid`` is low, ``out_start``, ``out_end``, ``out_empty``, ``out_src_port``,
 ``out_eg_port`` and ``out_exception`` are zero, and ``out_data`` is unspecified. Bytes of the last
 beat beyond the packet's end are unspecified.
@@ -409,13 +411,14 @@ point and ``d = 4w - s_k`` the change of length, from -244 to +32 bytes.
   correct one.
 - IPv6: the payload length increases by ``d``.
 - GRE with its checksum present (only with ``k`` = ``w`` = 0): the GRE checksum is updated
-  incrementally for the halfword that holds SI and, in release 1.3, for the halfword at ``N``,
+  incrementally (RFC 1624, equation 3) for the halfword that holds SI and, in release 1.3, for the halfword at ``N``,
   whose only change is then the TTL step.
 
 The IPv4 header checksum and the GRE checksum are updated on every forwarded packet, also when
 ``d`` is zero, and 0x0000 is not replaced there. The IPv4 header checksum does not cover the NSH,
-so the TTL never changes it. Every length field wraps modulo 65536. All changed fields lie before
-``E``, so the bytes ahead of the edit point keep their places.
+so the TTL never changes it. Every length field wraps modulo 65536. A packet whose true IPv4 total
+length, IPv6 payload length or UDP length would pass 65,535 after the edit is not a supported
+input. All changed fields lie before ``E``, so the bytes ahead of the edit point keep their places.
 
 As an example in release 1.3, an IPv6 packet with UDP checksum 0x1234 and VXLAN-GPE has its NSH at
 byte 70, SI 5 and a hop entry with ``k`` = ``w`` = 0. With bytes 70 and 71 at 0x0F 0xC6 (TTL 63,
@@ -446,7 +449,7 @@ including a longer one with that EtherType, is handled as data.
    * - 17
      - status, written in the reply
    * - 18, 19
-     - index
+     - index, big-endian
    * - 20 to 51
      - data
 
@@ -536,7 +539,8 @@ sampled at edge ``m + 4``, and it starts a packet only with ``in_start``. Its ou
 usual latency.
 
 With ``test_mode`` high the synchronizer is bypassed and the block is in reset at edge ``e`` when
-``rst_n`` was low at edge ``e - 2``. ``test_mode`` must then be steady from four edges before a
+``rst_n`` was low at edge ``e - 2``, and the first beat that can be taken is the one sampled at
+edge ``m + 2``. ``test_mode`` must then be steady from four edges before a
 change of ``rst_n`` to four edges after it.
 
 Scan
@@ -545,4 +549,5 @@ Scan
 ``scan_en`` high shifts the scan chains. While it is high, no table is read or written. Scan chains
 are inserted during implementation, so ``scan_out`` is low in the RTL. In the implemented block
 each ``scan_out`` is its chain's last flop gated by ``scan_en``, so it is low whenever ``scan_en``
-is low.
+is low. When shift ends every register holds scan data, so the block is reset before traffic.
+Shift leaves the tables unchanged.
