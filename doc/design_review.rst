@@ -221,6 +221,39 @@ it. Bench runs are named by their ``+test`` plusarg.
        checks after it found 1,147 markers, all at tile edges.
      - ``reports/finish.routed.markers.rpt``, ``reports/finish.filled.markers.rpt`` and ``make
        router-markers-test``; sign-off ``routing`` of run r13
+   * - P13
+     - The hand-off views gave chip integration no shift-mode timing. Both Liberty models were
+       written from the func SDC, which holds ``scan_en`` and ``test_mode`` at 0, so no
+       ``scan_out`` pin had a clock-to-output arc and ``scan_en`` no arc at all; the shift SDC
+       was handed over as the project's file, which sources the sign-off installation's
+       ``sdc.tcl`` and does not read without it; and the views check skipped a port without
+       arcs and read only the func mode. A shift model written with ``scan_en`` held at 1, as
+       sign-off's shift mode holds it, was no answer either: OpenSTA passes no clock edge through
+       a clock gate whose SE pin is held at 1, and in a trial on the clock tree database of run
+       r21, without wire parasitics, such a model gave 15 of the 16 ``scan_out`` pins no clock-to-output arc.
+     - moderate
+     - ``flow/views.tcl`` writes a shift model at each corner (``terryn_spp_shift_slow.lib``,
+       ``terryn_spp_shift_fast.lib``), one corner and one mode a session, with ``scan_en`` free
+       and budgeted like ``scan_in``, and writes both SDC files resolved by ``write_sdc``. The
+       views check reads both modes against flat timing, compares the combinational arc from
+       ``scan_en`` to each ``scan_out``, fails on a statement that is not an SDC command, and
+       fails on a port with no arc in either the model or flat timing unless the mode holds it
+       constant. Release 1.3's views are written the same way.
+     - ``make views-check`` and the bad views ``func_model_as_shift`` (the func models handed
+       over as the shift models, as release 1.2's views were) and ``unresolved_shift_sdc`` (the
+       shift SDC as committed) of ``make views-check-faults``
+   * - P14
+     - The route stage's comment said that an antenna finding stops it, but the stage only wrote
+       the output of ``repair_antennas`` to a report, and nothing read that report or the finish
+       stages' ``check_antennas`` reports. On this kit ``repair_antennas`` prints no count at all
+       (only that no diode cell exists). Nothing was lost, since the kit has no antenna rules,
+       but the guard did not exist for a reuse of the stages.
+     - minor
+     - The route stage runs ``check_antennas`` on the global route after the repair, and the
+       route and both finish stages stop unless their ``check_antennas`` report holds exactly
+       one count of net and one of pin violations, both 0 (``flow/antenna_guard.tcl``).
+     - ``make antenna-guard-test``: a clean report passes; a net finding, a pin finding, a report
+       without counts, a repeated count and a missing report stop it
 
 Release 1.3
 -----------

@@ -311,12 +311,55 @@ estimate.
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of the final database to ``build/views``: the abstract
-LEF, Liberty timing models for the slow and the fast corner, the netlist, the SPEF, the GDS and
-the SDC of the func and shift modes. There is no typical model. The Liberty models leave out the
-driving cell of the constraints, and the chip's own drivers take its place. The GDS holds the
-SRAMs as abstracts without layout. ASAP7 has one set of extraction rules, so the one SPEF
-serves both corners.
+``make views`` writes the hand-off views of the final database to ``build/views``. Each timing
+view covers one mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Mode
+     - Contents
+   * - ``terryn_spp_slow.lib``, ``terryn_spp_fast.lib``
+     - func
+     - Liberty timing model at SS and at FF (libraries ``terryn_spp_slow`` and
+       ``terryn_spp_fast``): ``core_clk`` at 1176 ps, ``scan_en`` and ``test_mode`` held at 0,
+       so ``scan_en``, ``test_mode`` and every ``scan_out`` carry no arc
+   * - ``terryn_spp_shift_slow.lib``, ``terryn_spp_shift_fast.lib``
+     - shift
+     - Liberty timing model at SS and at FF (libraries ``terryn_spp_shift_slow`` and
+       ``terryn_spp_shift_fast``): ``scan_clk`` at 10 ns on ``core_clk``, ``test_mode`` held
+       at 1 and ``scan_en`` free; setup and hold arcs on ``scan_in``, ``scan_en`` and the
+       datapath inputs, clock-to-output on ``scan_out`` and the datapath outputs, and a
+       combinational arc from ``scan_en`` to each ``scan_out``
+   * - ``terryn_spp_func.sdc``
+     - func
+     - the func constraints, resolved by ``write_sdc``
+   * - ``terryn_spp_shift.sdc``
+     - shift
+     - the shift constraints, resolved by ``write_sdc``, with ``scan_en`` free and budgeted
+       0 to 3000 ps from the mean clock arrival like ``scan_in``
+   * - ``terryn_spp.lef``, ``terryn_spp.v``, ``terryn_spp.spef``, ``terryn_spp.gds``
+     - both
+     - abstract LEF, netlist, SPEF and GDS
+
+Each model is written in an OpenROAD session of its own, one corner and one mode a session,
+since with both corners loaded the fast model took the slow corner's clock-to-output. Both SDC
+files are written by ``write_sdc`` after the project's constraints are read on the final
+database, so their port budgets are numbers and neither sources a file of the sign-off
+installation; they read against the handed-over netlist alone. There is no typical model.
+
+The shift views differ from sign-off's shift mode in one point. Sign-off holds ``scan_en`` at 1
+by case analysis, and then gives it no arc. In OpenSTA a clock gate whose SE pin is held at 1
+passes no clock edge, so with ``scan_en`` held every gated register would be untimed in the
+model, among them the last flops of chains that end behind a gate. The shift views therefore
+leave ``scan_en`` free, as the flow's own shift check does: its paths to the scan flops, the
+clock gates, the SRAM enables and the ``scan_out`` gates are timed at the scan clock, and the
+chip's scan-enable network must meet the setup and hold of ``scan_en`` in the shift models.
+
+The Liberty models leave out the driving cell of the constraints, and the chip's own drivers take
+its place. The GDS holds the SRAMs as abstracts without layout. ASAP7 has one set of extraction
+rules, so the one SPEF serves both corners.
 
 The models carry no derate and no clock uncertainty, so the chip applies its own. Their
 clock-to-output is up to 1.9 ps early (r07 and r08) at 4 fF on the longest output wires, because the model
@@ -325,15 +368,20 @@ against ``core_clk``, and its 800 ps bound free of clock latency is not carried.
 appear in the models as plain pins without timing.
 
 ``make views-check`` reads the views as integration will (``scripts/check_views.py``). The LEF
-pins must equal the database's ports in name, direction, layer, edge and shape, and each model's
-pins must equal the netlist's ports with their directions and bus widths. Each port's setup and
-hold figure in a model must agree within 0.01 ps with flat timing of the views' netlist, SPEF and
-func SDC at the same corner, which differs only by rounding, and each clock-to-output figure
-within 2 ps, which is the 1.6 ps measured on r06's views with a quarter added. r07's and r08's views
-read 1.86 ps at most, on ``out_data[318]`` at the slow corner (1.65 ps at the fast corner in
-r08), and passed. ``make views-check-faults``
-shows the check failing on seven bad views, among them a LEF pin moved to another edge, a
-dropped Liberty pin and a setup figure shifted by 2 ps.
+pins must equal the database's ports in name, direction, layer, edge and shape, and each of the
+four models' pins must equal the netlist's ports with their directions and bus widths. Both SDC
+files may hold SDC commands only. Each model is then compared with flat timing of the views'
+netlist, SPEF and SDC of its own mode at the same corner, four runs side by side: each port's
+setup and hold figure must agree within 0.01 ps, which differs only by rounding, and each
+clock-to-output and combinational figure within 2 ps, which is the 1.6 ps measured on r06's
+views with a quarter added. r07's and r08's views read 1.86 ps at most, on ``out_data[318]`` at
+the slow corner (1.65 ps at the fast corner in r08), and passed. A port with an arc in flat
+timing and none in the model fails, and so does a port with an arc in neither, unless the mode
+holds it constant (``scan_en``, ``test_mode`` and every ``scan_out`` in func, ``test_mode`` in
+shift). ``make views-check-faults`` shows the check failing on nine bad views, among them a LEF
+pin moved to another edge, a dropped Liberty pin, a setup figure shifted by 2 ps, the func models
+handed over as the shift models and the shift SDC as committed, which sources the sign-off
+installation's ``sdc.tcl``.
 
 Release 1.3 will replace every one of these views, written by ``make ttl-views`` from the final
 database of its ECO to ``build/ttl/views``. The patch adds cells and wires inside the block only:

@@ -9,6 +9,31 @@ import sys
 
 DESIGN = "terryn_spp"
 CORNERS = ("slow", "fast")
+MODES = ("func", "shift")
+# the library of each mode's model at a corner; the func models keep the
+# names of the earlier releases
+LIBRARY = {"func": DESIGN + "_{corner}", "shift": DESIGN + "_shift_{corner}"}
+# The ports that a mode holds constant, which neither the model nor flat
+# timing can time: the func SDC holds scan_en and test_mode at 0, and each
+# scan_out is its chain's last flop gated by scan_en; the shift views hold
+# test_mode at 1. Every other port without an arc in either fails.
+CONSTANT = {
+    "func": lambda name: name in ("scan_en", "test_mode") or re.fullmatch(r"scan_out\[\d+\]", name) is not None,
+    "shift": lambda name: name == "test_mode",
+}
+# The commands that a resolved SDC may hold. Anything else (a source line, a
+# procedure of the sign-off installation) does not read without the
+# installation that defines it.
+SDC_COMMANDS = {
+    "current_design", "set_units", "create_clock", "create_generated_clock", "set_clock_groups",
+    "set_clock_uncertainty", "set_clock_latency", "set_clock_transition", "set_propagated_clock",
+    "set_input_delay", "set_output_delay", "set_case_analysis", "set_driving_cell", "set_input_transition",
+    "set_load", "set_timing_derate", "set_max_delay", "set_min_delay", "set_false_path",
+    "set_multicycle_path", "set_disable_timing", "set_max_transition", "set_max_capacitance",
+    "set_max_fanout", "set_operating_conditions", "set_wire_load_mode", "set_wire_load_model",
+    "set_sense", "set_clock_sense", "set_ideal_network", "set_clock_gating_check", "set_logic_zero",
+    "set_logic_one", "set_logic_dc", "group_path", "set_max_area", "set_min_pulse_width",
+}
 HERE = os.path.dirname(os.path.abspath(__file__))
 
 # Setup and hold are single numbers from the same netlist, SPEF and SDC as the
@@ -56,7 +81,7 @@ def view_paths(views):
         "func_sdc": f"{DESIGN}_func.sdc",
         "shift_sdc": f"{DESIGN}_shift.sdc",
     }
-    paths.update({corner: f"{DESIGN}_{corner}.lib" for corner in CORNERS})
+    paths.update({(mode, corner): LIBRARY[mode].format(corner=corner) + ".lib" for mode in MODES for corner in CORNERS})
     return {key: os.path.join(views, name) for key, name in paths.items()}
 
 
@@ -433,10 +458,10 @@ def look_up(table, load):
     return table[0][1]
 
 
-def read_liberty(path, corner):
+def read_liberty(path, name):
     library = parse_liberty(read_text(path), path)
-    if library["arguments"] != [f"{DESIGN}_{corner}"]:
-        raise Unreadable(f"{path}: library {' '.join(library['arguments'])}, expected {DESIGN}_{corner}")
+    if library["arguments"] != [name]:
+        raise Unreadable(f"{path}: library {' '.join(library['arguments'])}, expected {name}")
     if library["attributes"].get("time_unit") != "1ps":
         raise Unreadable(f"{path}: time unit {library['attributes'].get('time_unit')}, expected 1ps")
     if [argument.strip() for argument in library["complex"].get("capacitive_load_unit", [[]])[0]] != ["1", "fF"]:
@@ -546,6 +571,44 @@ def compare_liberty(corner, pins, buses, ports, lef):
 
 # flat timing
 
+def sdc_statements(path):
+    """The statements of an SDC file with their first line numbers, continuations joined."""
+    statements = []
+    pending = ""
+    first = 0
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        if not pending:
+            first = number
+        pending += line
+        if pending.endswith("\\"):
+            pending = pending[:-1] + " "
+            continue
+        statements.append((first, pending))
+        pending = ""
+    if pending:
+        statements.append((first, pending))
+    return statements
+
+
+def foreign_commands(path):
+    """Statements of an SDC that are not SDC commands, each a miss."""
+    misses = []
+    commands = 0
+    for number, statement in sdc_statements(path):
+        words = statement.split()
+        if not words or words[0].startswith("#"):
+            continue
+        commands += 1
+        if words[0] == "set" and len(words) == 3 and words[1] == "sdc_version":
+            continue
+        if words[0] not in SDC_COMMANDS:
+            misses.append(f"{path}:{number}: {words[0]} is not an SDC command, so the file does not read "
+                          f"without the tool that defines it")
+    if not commands:
+        misses.append(f"{path}: no command")
+    return misses
+
+
 def model_sdc(source, target):
     """The func SDC less set_driving_cell, as the model was written."""
     statements = []
@@ -571,22 +634,46 @@ def read_flat(path):
         raise Unreadable(f"{path}: no units line")
     for line in lines[1:-1]:
         fields = line.split("\t")
-        if len(fields) < 4:
+        kind = fields[0]
+        wanted = {"setup": 4, "hold": 4, "clock_to_output": 5, "combinational": 6}.get(kind)
+        if wanted is None or len(fields) != wanted:
             raise Unreadable(f"{path}: cannot read {line!r}")
-        kind, port, edge, value = fields[:4]
-        figure = None if value == "none" else float(value)
-        flat[(kind, port, edge)] = (figure, float(fields[4])) if kind == "clock_to_output" else figure
+        port, edge, value = fields[1:4]
+        try:
+            figure = None if value == "none" else float(value)
+            load = float(fields[4]) if wanted > 4 else None
+        except ValueError:
+            raise Unreadable(f"{path}: cannot read {line!r}")
+        if kind == "combinational":
+            if figure is None:
+                raise Unreadable(f"{path}: a combinational line without a delay: {line!r}")
+            flat[(kind, port, edge, fields[5])] = (figure, load)
+        else:
+            flat[(kind, port, edge)] = (figure, load) if kind == "clock_to_output" else figure
     return flat
 
 
-def compare_timing(corner, pins, bits, flat, clock, table):
+def compare_timing(label, mode, pins, bits, flat, clock, table):
+    """Each port's model arcs against flat timing; label names the mode and corner."""
     misses = []
     worst = {}
+
+    def judge(name, kind, edge, model, figure):
+        difference = model - figure
+        table.append((label, name, kind, edge, model, figure, difference))
+        if kind not in worst or abs(difference) > abs(worst[kind][0]):
+            worst[kind] = (difference, name, edge)
+        limit = SETUP_HOLD_TOLERANCE if kind in ("setup", "hold") else CLOCK_TO_OUTPUT_TOLERANCE
+        if abs(difference) > limit:
+            misses.append(f"{label}: {name} {kind} {edge} is {model:.3f} ps in the Liberty, "
+                          f"{figure:.3f} ps flat, {difference:+.3f} ps over the {limit} ps limit")
+
     for name, direction in sorted(bits.items()):
         if name == clock:
             continue
         pin = pins[name]
         arcs = dict(pin["arcs"])
+        timed = False
         if direction == "input":
             checks = (("setup", "setup_rising", "_constraint"), ("hold", "hold_rising", "_constraint"))
         else:
@@ -596,7 +683,7 @@ def compare_timing(corner, pins, bits, flat, clock, table):
             for edge in ("rise", "fall"):
                 key = (kind, name, edge)
                 if key not in flat:
-                    misses.append(f"{corner}: the flat run gives no {kind} figure for {name} {edge}")
+                    misses.append(f"{label}: the flat run gives no {kind} figure for {name} {edge}")
                     continue
                 figure = flat[key]
                 load = 0.0
@@ -606,25 +693,48 @@ def compare_timing(corner, pins, bits, flat, clock, table):
                 if tables is not None:
                     source = ("" if suffix else "cell_") + edge + suffix
                     if source not in tables:
-                        misses.append(f"{corner}: {name} {timing_type} has no {source} table")
+                        misses.append(f"{label}: {name} {timing_type} has no {source} table")
+                        continue
+                    if isinstance(tables[source], dict):
+                        misses.append(f"{label}: {name} {timing_type} {source} is a table of two axes")
                         continue
                     model = look_up(tables[source], pin["capacitance"] + load)
                 if model is None and figure is None:
                     continue
+                timed = True
                 if model is None or figure is None:
                     have = "the Liberty" if figure is None else "the flat run"
-                    misses.append(f"{corner}: {name} {kind} {edge} only in {have}")
+                    misses.append(f"{label}: {name} {kind} {edge} only in {have}")
                     continue
-                difference = model - figure
-                table.append((corner, name, kind, edge, model, figure, difference))
-                if kind not in worst or abs(difference) > abs(worst[kind][0]):
-                    worst[kind] = (difference, name, edge)
-                limit = CLOCK_TO_OUTPUT_TOLERANCE if kind == "clock_to_output" else SETUP_HOLD_TOLERANCE
-                if abs(difference) > limit:
-                    misses.append(f"{corner}: {name} {kind} {edge} is {model:.3f} ps in the Liberty, "
-                                  f"{figure:.3f} ps flat, {difference:+.3f} ps over the {limit} ps limit")
+                judge(name, kind, edge, model, figure)
+        if direction == "output":
+            # combinational arcs from inputs, in the model and in flat timing
+            inputs = {related for kind, related in arcs if kind == "combinational"}
+            inputs |= {key[3] for key in flat if key[0] == "combinational" and key[1] == name}
+            for related in sorted(inputs):
+                tables = arcs.pop(("combinational", related), None)
+                timed = True
+                for edge in ("rise", "fall"):
+                    found = flat.get(("combinational", name, edge, related))
+                    if tables is None or found is None:
+                        have = "the Liberty" if found is None else "the flat run"
+                        misses.append(f"{label}: {name} {edge} from {related} only in {have}")
+                        continue
+                    source = "cell_" + edge
+                    if source not in tables:
+                        misses.append(f"{label}: {name} combinational arc from {related} has no {source} table")
+                        continue
+                    # the model's table runs over the output load alone, from
+                    # the input's own transition in the model's session, as in
+                    # the flat run (no driving cell)
+                    figure, load = found
+                    model = look_up(tables[source], pin["capacitance"] + load)
+                    judge(name, f"combinational from {related}", edge, model, figure)
+        if not timed and not CONSTANT[mode](name):
+            misses.append(f"{label}: {name} has no arc in the model and no path in flat timing, "
+                          f"and the {mode} mode does not hold it constant")
         for kind, related in sorted(arcs, key=str):
-            misses.append(f"{corner}: {name} has a {kind} arc from {related}, which is not compared")
+            misses.append(f"{label}: {name} has a {kind} arc from {related}, which is not compared")
     return misses, worst
 
 
@@ -666,13 +776,17 @@ def main():
             misses.append(f"{name}: a signal port only in {have}")
         models = {}
         supplies = set()
-        for corner in CORNERS:
-            pins, buses = read_liberty(paths[corner], corner)
-            models[corner] = pins
-            found, supply_pins = compare_liberty(corner, pins, buses, ports, lef)
-            misses += found
-            supplies.update(supply_pins)
+        for mode in MODES:
+            for corner in CORNERS:
+                label = f"{mode} {corner}"
+                pins, buses = read_liberty(paths[(mode, corner)], LIBRARY[mode].format(corner=corner))
+                models[(mode, corner)] = pins
+                found, supply_pins = compare_liberty(label, pins, buses, ports, lef)
+                misses += found
+                supplies.update(supply_pins)
         clocks = {name for pins in models.values() for name, pin in pins.items() if pin["clock"]}
+        for mode in MODES:
+            misses += foreign_commands(paths[f"{mode}_sdc"])
     except Unreadable as error:
         print(f"check_views: FAIL {error}")
         return 1
@@ -680,7 +794,7 @@ def main():
         print(f"check_views: FAIL cannot read the views: {error!r}")
         return 1
     print(f"pins: {len(lef)} in the LEF and the database, {len(bits)} netlist port bits, "
-          f"{len(models[CORNERS[0]])} Liberty pins a corner")
+          f"{len(models[(MODES[0], CORNERS[0])])} Liberty pins a model")
     if supplies:
         print(f"note: the models carry the supply pins {' '.join(sorted(supplies))} as plain pins without timing")
     if len(clocks) != 1:
@@ -688,47 +802,48 @@ def main():
     if misses:
         for miss in misses:
             print(f"check_views: FAIL {miss}")
-        print(f"check_views: FAIL {count(misses)} in the pins, timing not compared")
+        print(f"check_views: FAIL {count(misses)} in the pins and constraints, timing not compared")
         return 1
     clock = clocks.pop()
 
-    # flat timing of each corner, the corners side by side
-    sdc = os.path.join(work, "func_model.sdc")
-    dropped = model_sdc(paths["func_sdc"], sdc)
-    print(f"sdc: {dropped} set_driving_cell statements left out of {paths['func_sdc']}")
-    threads = max(1, arguments.threads // len(CORNERS))
+    # flat timing of each mode at each corner, the four runs side by side
     runs = {}
-    for corner in CORNERS:
-        out = os.path.join(work, f"port_timing_{corner}.tsv")
-        if os.path.exists(out):
-            os.remove(out)
-        environment = dict(os.environ, PLATFORM_COPY=os.path.abspath(arguments.platform), VIEW_CORNER=corner,
-                           NETLIST=os.path.abspath(paths["netlist"]), SPEF=os.path.abspath(paths["spef"]),
-                           SDC=sdc, THREADS=str(threads), OUT=out)
-        log = os.path.join(work, f"port_timing_{corner}.log")
-        runs[corner] = (run_openroad(arguments.openroad, os.path.join(HERE, "port_timing.tcl"), log,
-                                     environment, threads), log, out)
+    threads = max(1, arguments.threads // (len(MODES) * len(CORNERS)))
+    for mode in MODES:
+        sdc = os.path.join(work, f"{mode}_model.sdc")
+        dropped = model_sdc(paths[f"{mode}_sdc"], sdc)
+        print(f"sdc: {dropped} set_driving_cell statements left out of {paths[f'{mode}_sdc']}")
+        for corner in CORNERS:
+            out = os.path.join(work, f"port_timing_{mode}_{corner}.tsv")
+            if os.path.exists(out):
+                os.remove(out)
+            environment = dict(os.environ, PLATFORM_COPY=os.path.abspath(arguments.platform), VIEW_CORNER=corner,
+                               NETLIST=os.path.abspath(paths["netlist"]), SPEF=os.path.abspath(paths["spef"]),
+                               SDC=sdc, THREADS=str(threads), OUT=out)
+            log = os.path.join(work, f"port_timing_{mode}_{corner}.log")
+            runs[(mode, corner)] = (run_openroad(arguments.openroad, os.path.join(HERE, "port_timing.tcl"), log,
+                                                 environment, threads), log, out)
     table = []
     summary = []
-    for corner, (process, log, out) in runs.items():
+    for (mode, corner), (process, log, out) in runs.items():
+        label = f"{mode} {corner}"
         try:
             finished(process, log, out)
             flat = read_flat(out)
         except Unreadable as error:
-            misses.append(f"{corner}: {error}")
+            misses.append(f"{label}: {error}")
             continue
-        found, worst = compare_timing(corner, models[corner], bits, flat, clock, table)
+        found, worst = compare_timing(label, mode, models[(mode, corner)], bits, flat, clock, table)
         misses += found
         for kind in ("setup", "hold", "clock_to_output"):
-            if kind in worst:
-                difference, name, edge = worst[kind]
-                summary.append(f"{corner} {kind}: worst mismatch {difference:+.5f} ps at {name} {edge}")
-            else:
-                misses.append(f"{corner}: no {kind} figure was compared")
+            if kind not in worst:
+                misses.append(f"{label}: no {kind} figure was compared")
+        for kind, (difference, name, edge) in sorted(worst.items()):
+            summary.append(f"{label} {kind}: worst mismatch {difference:+.5f} ps at {name} {edge}")
 
     report = os.path.join(work, "port_mismatch.tsv")
     with open(report, "w") as stream:
-        stream.write("corner\tport\tfigure\tedge\tliberty_ps\tflat_ps\tdifference_ps\n")
+        stream.write("view\tport\tfigure\tedge\tliberty_ps\tflat_ps\tdifference_ps\n")
         for row in table:
             stream.write("\t".join(row[:4]) + "".join(f"\t{value:.5f}" for value in row[4:]) + "\n")
     for line in summary:
@@ -739,7 +854,8 @@ def main():
             print(f"check_views: FAIL {miss}")
         print(f"check_views: FAIL {count(misses)}")
         return 1
-    print(f"check_views: PASS limits {SETUP_HOLD_TOLERANCE} ps setup and hold, {CLOCK_TO_OUTPUT_TOLERANCE} ps clock to output")
+    print(f"check_views: PASS limits {SETUP_HOLD_TOLERANCE} ps setup and hold, "
+          f"{CLOCK_TO_OUTPUT_TOLERANCE} ps clock to output and combinational")
     return 0
 
 

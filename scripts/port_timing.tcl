@@ -104,8 +104,9 @@ proc ui {time} {
 
 # Setup of an input is its data delay less the capture clock latency plus the
 # library setup, and hold the reverse, which is what the model stores. The
-# clock uncertainty stays out, as in the model. Every clocked end counts, so
-# the set_max_delay end of rst_n is held to the clock as well.
+# clock uncertainty stays out, as in the model. Every clocked end inside the
+# block counts, so the set_max_delay end of rst_n is held to the clock as
+# well; an end at an output port is a combinational path, reported below.
 foreach port [all_inputs] {
   set pin [sta::get_port_pin $port]
   if {[sta::is_clock_src $pin]} continue
@@ -114,6 +115,7 @@ foreach port [all_inputs] {
     set worst {max {} min {}}
     foreach end [find_timing_paths -${rf}_from $port -path_delay min_max -group_path_count 1000 -endpoint_path_count 1] {
       if {[sta::PathEnd_target_clk_edge $end] eq "NULL"} continue
+      if {[sta::Pin_is_top_level_port [sta::Path_pin [sta::PathEnd_path $end]]]} continue
       set start [sta::Path_start_path [sta::PathEnd_path $end]]
       set delay [expr {[sta::PathEnd_data_arrival_time $end] - [sta::Path_arrival $start]}]
       set latency [sta::PathEnd_target_clk_delay $end]
@@ -135,20 +137,51 @@ foreach port [all_inputs] {
   }
 }
 
-# clock to output at the port's own load from the SDC
+# Clock to output at the port's own load from the SDC, from the latest path
+# that a register launches. A path from an input port (scan_en through the
+# scan_out gates in the shift mode) is a combinational arc: its delay from the
+# port, with the port's transition at 0 as the SDC less its driving cell
+# gives it, the latest for each input. The paths to an output are taken in
+# order of slack; where the latest starts at an input, the register's path
+# lies among the first few behind it, and not finding one stops the run.
+set path_count 20
 foreach port [all_outputs] {
   set name [get_full_name $port]
   set load [format %.5f [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]]
   foreach rf {rise fall} {
     set figure none
-    foreach end [find_timing_paths -${rf}_to $port -path_delay max -group_path_count 1] {
-      set start [sta::Path_pin [sta::Path_start_path [sta::PathEnd_path $end]]]
-      if {[sta::Pin_is_top_level_port $start]} {
-        fail "$name is reached from the input [get_full_name $start], a path the check does not compare"
+    set through {}
+    set ends [find_timing_paths -${rf}_to $port -path_delay max -group_path_count 1]
+    foreach end $ends {
+      if {[sta::Pin_is_top_level_port [sta::Path_pin [sta::Path_start_path [sta::PathEnd_path $end]]]]} {
+        set ends [find_timing_paths -${rf}_to $port -path_delay max -group_path_count $path_count \
+          -endpoint_path_count $path_count]
       }
-      set figure [ui [sta::PathEnd_data_arrival_time $end]]
+    }
+    foreach end $ends {
+      set start [sta::Path_start_path [sta::PathEnd_path $end]]
+      set start_pin [sta::Path_pin $start]
+      set arrival [sta::PathEnd_data_arrival_time $end]
+      if {[sta::Pin_is_top_level_port $start_pin]} {
+        set input [get_full_name $start_pin]
+        set delay [expr {$arrival - [sta::Path_arrival $start]}]
+        if {![dict exists $through $input] || $delay > [dict get $through $input]} {
+          dict set through $input $delay
+        }
+      } elseif {$figure eq "none" || $arrival > $figure} {
+        set figure $arrival
+      }
+    }
+    if {$figure eq "none" && [llength $ends] >= $path_count} {
+      fail "$name: no register path among the $path_count latest paths"
+    }
+    if {$figure ne "none"} {
+      set figure [ui $figure]
     }
     puts $out [join [list clock_to_output $name $rf $figure $load] \t]
+    dict for {input delay} $through {
+      puts $out [join [list combinational $name $rf [ui $delay] $load $input] \t]
+    }
   }
 }
 

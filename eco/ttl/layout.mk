@@ -122,6 +122,7 @@ ttl-eco: ttl-finish
 # hand-off views of the ECO's final database, as the release's
 TTL_VIEW_DIR := $(TTL_DIR)/views
 TTL_VIEWS := $(TTL_VIEW_DIR)/terryn_spp.lef $(TTL_VIEW_DIR)/terryn_spp_slow.lib $(TTL_VIEW_DIR)/terryn_spp_fast.lib \
+  $(TTL_VIEW_DIR)/terryn_spp_shift_slow.lib $(TTL_VIEW_DIR)/terryn_spp_shift_fast.lib \
   $(TTL_VIEW_DIR)/terryn_spp.v $(TTL_VIEW_DIR)/terryn_spp.spef $(TTL_VIEW_DIR)/terryn_spp.gds \
   $(TTL_VIEW_DIR)/terryn_spp_func.sdc $(TTL_VIEW_DIR)/terryn_spp_shift.sdc
 
@@ -129,18 +130,26 @@ TTL_VIEWS := $(TTL_VIEW_DIR)/terryn_spp.lef $(TTL_VIEW_DIR)/terryn_spp_slow.lib 
 
 ttl-views: $(TTL_VIEWS)
 
+# $(call ttl_view,CORNER,MODE): one session each, as the release's
 define ttl_view
 	@mkdir -p $(TTL_VIEW_DIR) $(TTL_FLOW_DIR)/logs
-	set -o pipefail; $(TTL_STAGE_ENV) VIEW_DIR=$(TTL_VIEW_DIR) VIEW_CORNER=$(1) $(OPENROAD) -no_init -no_splash -exit \
-	  flow/views.tcl 2>&1 | tee $(TTL_FLOW_DIR)/logs/views_$(1).log
+	set -o pipefail; $(TTL_STAGE_ENV) SHIFT_SDC=$(SHIFT_SDC) VIEW_DIR=$(TTL_VIEW_DIR) VIEW_CORNER=$(1) VIEW_MODE=$(2) \
+	  $(OPENROAD) -no_init -no_splash -exit flow/views.tcl 2>&1 | tee $(TTL_FLOW_DIR)/logs/views_$(2)_$(1).log
 endef
 
 $(TTL_VIEW_DIR)/terryn_spp_slow.lib $(TTL_VIEW_DIR)/terryn_spp.lef $(TTL_VIEW_DIR)/terryn_spp_func.sdc &: \
     $(TTL_FLOW_DIR)/close.odb flow/views.tcl $(FUNC_SDC)
-	$(call ttl_view,slow)
+	$(call ttl_view,slow,func)
 
 $(TTL_VIEW_DIR)/terryn_spp_fast.lib: $(TTL_FLOW_DIR)/close.odb flow/views.tcl $(FUNC_SDC)
-	$(call ttl_view,fast)
+	$(call ttl_view,fast,func)
+
+$(TTL_VIEW_DIR)/terryn_spp_shift_slow.lib $(TTL_VIEW_DIR)/terryn_spp_shift.sdc &: \
+    $(TTL_FLOW_DIR)/close.odb flow/views.tcl $(SHIFT_SDC)
+	$(call ttl_view,slow,shift)
+
+$(TTL_VIEW_DIR)/terryn_spp_shift_fast.lib: $(TTL_FLOW_DIR)/close.odb flow/views.tcl $(SHIFT_SDC)
+	$(call ttl_view,fast,shift)
 
 $(TTL_VIEW_DIR)/terryn_spp.v: $(TTL_FLOW_DIR)/close.odb
 	@mkdir -p $(TTL_VIEW_DIR)
@@ -151,10 +160,6 @@ $(TTL_VIEW_DIR)/terryn_spp.spef: $(TTL_FLOW_DIR)/close.odb
 	cp $(TTL_FLOW_DIR)/final.spef $@
 
 $(TTL_VIEW_DIR)/terryn_spp.gds: $(TTL_FLOW_DIR)/final.gds
-	@mkdir -p $(TTL_VIEW_DIR)
-	cp $< $@
-
-$(TTL_VIEW_DIR)/terryn_spp_shift.sdc: $(SHIFT_SDC)
 	@mkdir -p $(TTL_VIEW_DIR)
 	cp $< $@
 

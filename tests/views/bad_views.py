@@ -93,6 +93,23 @@ def empty_table(path):
     return text[:start] + group + text[end:]
 
 
+def func_model_as_shift(path):
+    """The func model of the corner, named as the shift model: the views of
+    release 1.2 as first handed over, which carried no shift-mode timing."""
+    corner = re.fullmatch(rf"{DESIGN}_shift_(\w+)\.lib", os.path.basename(path)).group(1)
+    text = read(os.path.join(os.path.dirname(path), f"{DESIGN}_{corner}.lib"))
+    head = f"library ({DESIGN}_{corner})"
+    if head not in text:
+        raise Broken(f"no '{head}' in the func model")
+    return text.replace(head, f"library ({DESIGN}_shift_{corner})", 1)
+
+
+def unresolved_shift_sdc(path):
+    """The shift constraints as committed, which source the sign-off
+    installation's sdc.tcl: the shift SDC as first handed over."""
+    return read(os.path.join(ROOT, "constraints", f"{DESIGN}_shift.sdc"))
+
+
 # each case: the file it replaces, the edit (none removes the file) and the
 # words the check's failure line must hold
 CASES = {
@@ -103,6 +120,10 @@ CASES = {
     "missing_spef": (f"{DESIGN}.spef", None, "missing"),
     "broken_database": ("final.odb", lambda path: "not a database\n", "openroad stopped"),
     "shifted_setup": (f"{DESIGN}_slow.lib", shift_setup, f"slow: {SHIFTED_PIN} setup rise is"),
+    "func_model_as_shift": (f"{DESIGN}_shift_slow.lib", func_model_as_shift,
+                            "shift slow: scan_out[0] clock_to_output rise only in the flat run"),
+    "unresolved_shift_sdc": (f"{DESIGN}_shift.sdc", unresolved_shift_sdc,
+                             "source is not an SDC command"),
 }
 
 

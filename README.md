@@ -81,7 +81,9 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs:
   set-up script failing on its bad inputs and passing on the installed kit, and
   `make router-markers-test`, the finish stage's parser of the router's checker reports, its
   tile-edge test, its splice of rerouted wires, the checker's own session and the held route's
-  session, on good and bad inputs, and `make ttl-frozen-test`, which shows the generator of
+  session, on good and bad inputs, `make antenna-guard-test`, the route and finish stages'
+  antenna guard on a clean report and on reports with a finding or without counts, and
+  `make ttl-frozen-test`, which shows the generator of
   release 1.3's frozen table and its staleness check failing on bad input;
 - `make ttl-bench`: the same sign-off groups on release 1.3's patched copy
   (`signoff run signoff/terryn_spp_ttl.toml --only lock,design,bench,coverage,mutants`).
@@ -89,10 +91,12 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs:
 `make place` builds the placed database; `make scan`, `make cts`, `make route`, `make eco` and
 `make finish` continue to the final database and GDS, and `make scan-shift` shifts a pattern
 through every chain. `make views` writes the hand-off views to `build/views`: the abstract LEF,
-a Liberty timing model for the slow and the fast corner, the netlist, the SPEF (one set of
-extraction rules serves both corners), the GDS and the func and shift SDC. `make views-check`
-reads them as chip integration will, and `make views-check-faults` shows that check failing on
-bad views.
+Liberty timing models of the func and of the shift mode for the slow and the fast corner, the
+netlist, the SPEF (one set of extraction rules serves both corners), the GDS and the func and
+shift SDC, both resolved by `write_sdc` so that they read without the sign-off installation
+(*Terryn-SPP integration*, section Hand-off views, says which mode each view covers).
+`make views-check` reads them as chip integration will, both modes against flat timing, and
+`make views-check-faults` shows that check failing on bad views.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS and the views, and then runs
 `scripts/signoff_all.sh`: the whole `signoff run signoff/terryn_spp.toml` and, beside it, the
