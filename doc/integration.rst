@@ -15,7 +15,10 @@ its finish stage then routed one ``scan_en`` tree net again to clear the one rou
 that r10 to r12 had left. The clock figures below come from ``scripts/integration_figures.sh``
 on r13's final database and SPEF, one corner per session, and equal r12's and r11's; figures
 whose source reads *clock_report on the r06 database* or *r07 database* were measured the same
-way on that run's final database.
+way on that run's final database. Run r21 (flow at e0aea6b) rebuilt the same routed database
+from an empty build folder with r13's sign-off figures and wrote the hand-off views that this
+document describes, the shift-mode models among them; its models give ``core_clk`` the
+capacitance of r13's (18.9 fF slow, 19.4 fF fast) in both modes.
 
 Outline and pins
 ----------------
@@ -222,8 +225,9 @@ synchronizer and gives the tester direct control of the internal reset. Both mus
 functional operation.
 
 ``scan_en`` reaches every scan flop through a buffer tree. Sign-off holds it constant in both
-modes, and only the flow's own shift check times its paths, at the 100 MHz scan clock. It must
-therefore switch at scan speed.
+modes, and inside the flow only the shift check times its paths, at the 100 MHz scan clock. It
+must therefore switch at scan speed. The shift views give chip integration its setup and hold
+and its arc to each ``scan_out`` (section Hand-off views).
 
 In shift mode r06 met setup at every corner, with +279.8 ps at SS as the worst, on the 800 ps
 bound of ``rst_n``. Hold in shift was met at every corner in r13, as in func (see Open items). The
@@ -382,6 +386,8 @@ shift). ``make views-check-faults`` shows the check failing on nine bad views, a
 pin moved to another edge, a dropped Liberty pin, a setup figure shifted by 2 ps, the func models
 handed over as the shift models and the shift SDC as committed, which sources the sign-off
 installation's ``sdc.tcl``.
+
+The views of r21 passed this check, and the check failed on each of the nine bad views.
 
 Release 1.3 will replace every one of these views, written by ``make ttl-views`` from the final
 database of its ECO to ``build/ttl/views``. The patch adds cells and wires inside the block only:

@@ -223,3 +223,13 @@ placed design with macros, taps and repair buffers.
      - route stage: 0 router markers after round 4; repair 24 after round 6
      - not measured
      - :doc:`r20_ttl_rebuild`
+   * - r21
+     - c419d0e, ``TLV_MAX`` 4, flow 78b3a3b to e0aea6b
+     - release 1.2 from an empty build folder on a replaced machine, with the antenna guard and the shift-mode hand-off views; route and finish repeated r12 and r13; views check and its nine bad views pass; ``SIGNOFF PASS``, 28 passed
+     - +4.34 (extracted, sign-off)
+     - 0
+     - +4.45 at FF (sign-off)
+     - 0
+     - 0 router markers; 0 in sign-off, 1,147 at the checker's tile edges
+     - 24,453
+     - :doc:`r21_views_antenna`

@@ -16,7 +16,11 @@ failed, and `signoff/pending` is empty; every own check passed on the final netl
 `signoff run signoff/terryn_spp.toml --release` on the same database then gave `SIGNOFF PASS`
 (28 passed, the record check among them).
 See `runs/r13_held_reroute.rst`. Run r14 repeated it from an empty build folder at 6017c98 with
-the same figures and the same verdict (`runs/r15_ttl_patch.rst`).
+the same figures and the same verdict (`runs/r15_ttl_patch.rst`). Run r21 built it again from an
+empty build folder with the shift-mode hand-off views and the antenna guard (flow at e0aea6b,
+RTL c419d0e) and repeated r13's routed database and figures: `SIGNOFF PASS`, 28 passed (the lock
+check among them), every own check passing, `runs/signoff.csv` unchanged
+(`runs/r21_views_antenna.rst`).
 
 Release 1.3, the TTL rule of RFC 8300 made as a functional ECO on release 1.2's database, is in
 progress and **not signed off** (section Release 1.3 below).
@@ -32,8 +36,9 @@ from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from run r13 (`runs/r13_held_reroute.rst`): RTL c419d0e, flow at 8606e85. Timing is
-sign-off's, on extracted wires.
+Figures come from run r13 (`runs/r13_held_reroute.rst`): RTL c419d0e, flow at 8606e85. Run r21
+(flow at e0aea6b) repeated every one of them on the same routed database, and the hand-off
+views row is r21's. Timing is sign-off's, on extracted wires.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -55,7 +60,7 @@ sign-off's, on extracted wires.
 | Power | workload window | 56.2 mW, 21.7 mW of it in the macros | sign-off, r13 |
 | Static IR drop | at most 3% per rail | 1.15% (8.06 mV) on VDD, 0.75% on VSS | sign-off, r13 |
 | Idle power | standard cells at most 15% of the workload's | 9.43% (2.589 mW idle against 27.446 mW busy) | `scripts/idle_power.sh`, r13 |
-| Hand-off views | pins, ports and port timing agree with the database | pass: LEF pins as the database's, Liberty pins as the netlist's, setup and hold within 0.01 ps of flat timing, clock to output within 2 ps; the bad views fail | `scripts/check_views.py` and `tests/views/bad_views.py`, r13 |
+| Hand-off views | pins, ports and port timing agree with the database, func and shift modes | pass: LEF pins as the database's, the four models' pins as the netlist's, both SDC files plain SDC, setup and hold within 0.01 ps of flat timing of their mode (0.0022 ps at worst), clock to output and the shift models' `scan_en`-to-`scan_out` arcs within 2 ps (1.76 and 0.33 ps at worst); the nine bad views fail | `scripts/check_views.py` and `tests/views/bad_views.py`, r21 |
 | Bench coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, r13 and CI |
 | Mutants | 26 of 30 overall, 14 of 20 in control | 100% overall, 90% in control | sign-off mutants, r13 |
 
@@ -102,9 +107,15 @@ shift SDC, both resolved by `write_sdc` so that they read without the sign-off i
 `scripts/signoff_all.sh`: the whole `signoff run signoff/terryn_spp.toml` and, beside it, the
 project's own checks on the final netlist and database (scan shift, four-state reset simulation,
 SLVT count of every netlist and database, the ECO's included, floorplan and utilization, the
-views check and its bad views, idle power against the sustained workload). On this 15-core
-machine it has taken three to six hours from an empty build folder: about three hours in r12,
-3 h 25 min in r14, and 352 minutes in a clean clone on another machine of the same kind. In r12 it
+views check and its bad views, idle power against the sustained workload). It also builds
+release 1.3's ECO and runs that level's sign-off (`eco/ttl/signoff_all.sh`), which stops in the
+ECO's repair stage today (run r20, section Release 1.3), so `make signoff` fails there. Release
+1.2 alone is `make finish scan-shift-cut pictures views` followed by `scripts/signoff_all.sh`,
+as run r21 ran it. On this 15-core
+machine release 1.2 has taken three to six hours from an empty build folder: about three hours in r12,
+3 h 25 min in r14, 352 minutes in a clean clone on another machine of the same kind, and in r21
+159 minutes to the final database and pictures, 5 for the views and 46 for the
+sign-off with the own checks. In r12 it
 took about 25 minutes to the
 clock tree, 95 in the route stage (73 of them in the detailed router, which peaks at 38 GB), 4 in
 the ECO stage, 16 for the finish stage, the GDS and the views, and 25 for the sign-off run
@@ -166,25 +177,33 @@ stage reruns only when the content of its inputs changes.
   simulates in Verilator for the same reason.
 - Sign-off's lock check compares the limits with a lock folder beside the checkout. The clean
   clones of r07 to r13 had none, so it read N/A there. `signoff lock` in the working checkout
-  passed at 5e67c49, at 22513dd and at 8606e85 (no locked file missing or changed).
+  passed at 5e67c49, at 22513dd and at 8606e85 (no locked file missing or changed), and r21's
+  clone had the lock folder beside it, where the lock check passed.
 
 ## Release 1.2
 
-Release 1.2 is the commit that carries this section. Its design, flow, constraints and sign-off
-configuration are those of run r13 (flow at 8606e85; commits after it change only the documents
-and the records). `make signoff SIGNOFF_ARGS=--record` in a fresh clone from an empty build
-folder gave `SIGNOFF PASS` (27 passed, none failed, no pending row), and every own check passed
-on the final netlist and database. `signoff run signoff/terryn_spp.toml --release` on the same
-clone and database, with an output folder of its own, then gave `SIGNOFF PASS`: 28 passed, the
-record check among them (22 figures within their band of `runs/signoff.csv`); lock, frozen,
-antenna, rebuilt, levels and faults were not applicable. The block is
-**signed off** at its targets; the items under Open items are not sign-off checks.
+Release 1.2 is the commit that carries this section. Its design, routed database and sign-off
+configuration are those of run r13 (flow at 8606e85). Its hand-off views and two flow checks
+are those of run r21 (flow at e0aea6b; commits after it change only the documents and the
+records): the views gained Liberty models and a resolved SDC of the shift mode, and the route and
+finish stages now stop on an antenna finding. r21 rebuilt the routed database of r13 from an
+empty build folder with the same figures. In r13, `make signoff SIGNOFF_ARGS=--record` in a
+fresh clone from an empty build folder gave `SIGNOFF PASS` (27 passed, none failed, no pending
+row), and every own check passed on the final netlist and database; `signoff run
+signoff/terryn_spp.toml --release` on the same clone and database, with an output folder of its
+own, then gave `SIGNOFF PASS`: 28 passed, the record check among them (22 figures within their
+band of `runs/signoff.csv`); lock, frozen, antenna, rebuilt, levels and faults were not
+applicable. In r21 the sign-off gave `SIGNOFF PASS` with 28 passed (lock among them) and every own check
+passing, and `--release` on its clone and database gave `SIGNOFF PASS` with 29 passed, the
+record check 22 of 22. The block is **signed off** at its targets; the items under Open items are not
+sign-off checks.
 
-The hand-off views (`make views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, func
-and shift SDC) come from r13's final database. None of them is committed. Releases 1.0 and 1.1
+The hand-off views (`make views`: GDS, abstract LEF, Liberty models of the func and of the shift
+mode at SS and FF, netlist, SPEF, func and shift SDC) come from r21's final database.
+None of them is committed. Releases 1.0 and 1.1
 went out from the databases of r11 and r12, whose figures r13 repeats but for the wire of
 `net22083` and its one M2 corner-spacing marker, and were not signed off. The records are
-`runs/r13_held_reroute.rst` and `runs/runs.rst`.
+`runs/r13_held_reroute.rst`, `runs/r21_views_antenna.rst` and `runs/runs.rst`.
 
 ## Release 1.3
 
