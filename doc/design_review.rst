@@ -238,10 +238,12 @@ it. Bench runs are named by their ``+test`` plusarg.
        views check reads both modes against flat timing, compares the combinational arc from
        ``scan_en`` to each ``scan_out``, fails on a statement that is not an SDC command, and
        fails on a port with no arc in either the model or flat timing unless the mode holds it
-       constant. Release 1.3's views are written the same way.
+       constant. Release 1.3's view rules write its views the same way; they have not run, since
+       release 1.3's ECO has not reached its views.
      - ``make views-check`` and the bad views ``func_model_as_shift`` (the func models handed
        over as the shift models, as release 1.2's views were) and ``unresolved_shift_sdc`` (the
-       shift SDC as committed) of ``make views-check-faults``
+       shift SDC as committed) of ``make views-check-faults``; in run r21 the check passed on the
+       views and failed on both
    * - P14
      - The route stage's comment said that an antenna finding stops it, but the stage only wrote
        the output of ``repair_antennas`` to a report, and nothing read that report or the finish
@@ -253,7 +255,8 @@ it. Bench runs are named by their ``+test`` plusarg.
        route and both finish stages stop unless their ``check_antennas`` report holds exactly
        one count of net and one of pin violations, both 0 (``flow/antenna_guard.tcl``).
      - ``make antenna-guard-test``: a clean report passes; a net finding, a pin finding, a report
-       without counts, a repeated count and a missing report stop it
+       without counts, a repeated count and a missing report stop it; run r21's route and finish
+       logs show the guard passing on 0 net and 0 pin violations
 
 Release 1.3
 -----------
