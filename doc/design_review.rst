@@ -257,6 +257,25 @@ it. Bench runs are named by their ``+test`` plusarg.
      - ``make antenna-guard-test``: a clean report passes; a net finding, a pin finding, a report
        without counts, a repeated count and a missing report stop it; run r21's route and finish
        logs show the guard passing on 0 net and 0 pin violations
+   * - P15
+     - The flow notes said that the scan paths were timed only in the flow's own shift session,
+       which leaves ``scan_en`` free, and that OpenSTA passes no clock edge through a clock gate
+       whose SE pin is held at 1. Read together, they said that sign-off's shift mode, which
+       holds ``scan_en`` at 1, leaves untimed every ``scan_out`` whose chain ends behind a gate,
+       and the skew of its launch flop. A small netlist of the kit's cells (a clock gate, two
+       scan flops, the ``scan_out`` AND gate) in OpenSTA with the kit's FF Liberty and SE held at
+       1 gave "No paths found" for the gated flop's scan input and for the output. The flow's
+       own session only reports these slacks on the final database.
+     - minor
+     - No design change. The case holds for the kit's Liberty, whose clock gates carry a
+       condition on their CLK to GCLK arc; sign-off reads that Liberty with the condition
+       removed, and its shift mode gives every ``scan_out`` a setup and a hold check at each
+       corner, with the launch flops in its port skew check. The flow notes and the integration
+       notes now say which timer leaves these paths untimed and which times them, and give
+       sign-off's figures.
+     - sign-off ``slack`` and ``clocks`` of run r22: 16 of 16 ``scan_out`` ports with setup and
+       hold slack at SS, TT and FF; the ``scan_out[14]`` flop sets the shift mode's worst port
+       register figure (33.3 ps at SS)
 
 Release 1.3
 -----------

@@ -137,9 +137,11 @@ and late, and the fakeram cells by 10% (they have a typical view only). Port del
 mean clock arrival (``at_mean_arrival`` of the sign-off's ``sdc.tcl``). ``rst_n`` is asynchronous: it
 carries a ``set_max_delay 800 -ignore_clock_latency`` bound and a hold false path. ``test_mode``
 and ``scan_en`` are tied low by the chip in functional operation, and the func mode holds both at
-0 by case analysis and gives them no delay, so it does not time their paths. The ``scan_en`` tree
-and the scan paths are timed only in the flow's own shift session, which leaves ``scan_en`` free
-with a delay of 0 ps from the mean clock edge (see Back end).
+0 by case analysis and gives them no delay. The shift mode holds both at 1 and times the chains
+from ``scan_in`` to ``scan_out``, the flops behind clock gates included (see Back end). Neither
+mode times a path that starts at ``scan_en``. The flow's own shift session leaves ``scan_en``
+free with a delay of 0 ps from the mean clock edge, so that its tree is timed and repaired
+there, and the shift hand-off views budget it like ``scan_in``.
 
 The flow wraps the SDC queries (``get_ports``, ``get_pins``, ``get_cells``, ``get_nets``,
 ``get_clocks``, ``get_lib_cells``) while it reads a file, and a query that finds nothing stops
@@ -617,9 +619,15 @@ Global routing keeps 60% of M2 and 45% of M3 in reserve, and 20% above. With a f
 router's markers after its first pass in run r04 lay on M2 and M3 for about three quarters,
 while M6 and M7 carried 14% and 7% of their capacity.
 
-OpenSTA passes no clock edge through a clock gate whose SE pin is held at 1, so the shift check
-leaves ``scan_en`` free with a 0 ps input delay from the mean clock arrival, and every gated flop
-stays timed. The committed shift constraints are not changed for this. ``scripts/clock_report.tcl`` reports insertion delay and
+The kit's clock gates carry the condition ``ENA + !ENA * SE`` on their CLK to GCLK arc, and with
+that Liberty OpenSTA passes no clock edge through a gate whose SE pin is held at 1. The flow's
+shift check therefore leaves ``scan_en`` free with a 0 ps input delay from the mean clock
+arrival, so that every gated flop stays timed. Sign-off reads the kit's sequential Liberty with
+that condition removed, so its shift mode times the gated flops with ``scan_en`` held at 1: in
+run r22 each of the 16 ``scan_out`` ports had a setup and a hold check at SS, TT and FF, and
+the flops that launch them were port registers of its skew check (the one behind
+``scan_out[14]`` set the shift mode's worst figure, 33.3 ps from the mean arrival at SS). The
+committed shift constraints are not changed for the flow. ``scripts/clock_report.tcl`` reports insertion delay and
 spread for the free-running, gated and SRAM branches apart, and ``make scan-shift`` simulates a
 pattern through every chain of the scan stage's netlist in Icarus.
 

@@ -18,7 +18,9 @@ whose source reads *clock_report on the r06 database* or *r07 database* were mea
 way on that run's final database. Run r21 (flow at e0aea6b) rebuilt the same routed database
 from an empty build folder with r13's sign-off figures and wrote the hand-off views that this
 document describes, the shift-mode models among them; its models give ``core_clk`` the
-capacitance of r13's (18.9 fF slow, 19.4 fF fast) in both modes.
+capacitance of r13's (18.9 fF slow, 19.4 fF fast) in both modes. Run r22 (at 1883967) ran the
+sign-off again on r21's database, with the same verdict and figures, and gives the port figures
+of the shift mode below.
 
 Outline and pins
 ----------------
@@ -108,9 +110,28 @@ sides of a port.
      - asynchronous, no hold check
      - 800 from the pin
 
-A minimum of 0 ps means that data may change at the mean clock arrival itself. Sign-off of r06
-found each of the 1,081 port registers within 34.4 ps of the mean arrival at SS, 23.8 ps at TT
-and 19.1 ps at FF, against a limit of 58.8 ps (5% of the period).
+A minimum of 0 ps means that data may change at the mean clock arrival itself. A port register
+must lie within 5% of the period of the mean arrival. The table gives sign-off's figures of run
+r22, which equal those of r13 and r21.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Port registers
+     - Furthest from the mean at SS, TT and FF (ps)
+     - Limit (ps)
+   * - func
+     - 1,081
+     - 31.0, 20.7, 16.8
+     - 58.8
+   * - shift
+     - 1,095, the 16 flops that launch ``scan_out`` among them
+     - 33.3, 24.3, 19.4
+     - 500
+
+Each ``scan_out`` is timed in the shift mode at every corner, 15 of them from a flop behind a
+clock gate. Their worst setup slack is 6,706 ps at SS and their worst hold slack 67.7 ps at FF.
 
 Clock
 -----
@@ -229,9 +250,9 @@ modes, and inside the flow only the shift check times its paths, at the 100 MHz 
 must therefore switch at scan speed. The shift views give chip integration its setup and hold
 and its arc to each ``scan_out`` (section Hand-off views).
 
-In shift mode r06 met setup at every corner, with +279.8 ps at SS as the worst, on the 800 ps
-bound of ``rst_n``. Hold in shift was met at every corner in r13, as in func (see Open items). The
-shift simulation of the final netlist passed on all 16 chains.
+In shift mode r22 met setup at every corner, with +279.3 ps at SS as the worst, on the 800 ps
+bound of ``rst_n``. Hold in shift was met at every corner in r13 and r22, as in func (see Open
+items). The shift simulation of the final netlist passed on all 16 chains.
 
 Power
 -----
@@ -354,12 +375,14 @@ database, so their port budgets are numbers and neither sources a file of the si
 installation; they read against the handed-over netlist alone. There is no typical model.
 
 The shift views differ from sign-off's shift mode in one point. Sign-off holds ``scan_en`` at 1
-by case analysis, and then gives it no arc. In OpenSTA a clock gate whose SE pin is held at 1
-passes no clock edge, so with ``scan_en`` held every gated register would be untimed in the
-model, among them the last flops of chains that end behind a gate. The shift views therefore
-leave ``scan_en`` free, as the flow's own shift check does: its paths to the scan flops, the
-clock gates, the SRAM enables and the ``scan_out`` gates are timed at the scan clock, and the
-chip's scan-enable network must meet the setup and hold of ``scan_en`` in the shift models.
+by case analysis, and then gives it no arc. It still times every register behind a clock gate,
+and every ``scan_out`` against its budget at each corner (section Back end of *Physical flow*).
+A model written with the kit's Liberty and ``scan_en`` held would not: in OpenSTA such a clock
+gate passes no clock edge, and the last flops of chains that end behind a gate would give their
+``scan_out`` no arc. The shift views therefore leave ``scan_en`` free, as the flow's own shift
+check does: its paths to the scan flops, the clock gates, the SRAM enables and the ``scan_out``
+gates are timed at the scan clock, and the chip's scan-enable network must meet the setup and
+hold of ``scan_en`` in the shift models.
 
 The Liberty models leave out the driving cell of the constraints, and the chip's own drivers take
 its place. The GDS holds the SRAMs as abstracts without layout. ASAP7 has one set of extraction

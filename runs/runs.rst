@@ -233,3 +233,13 @@ placed design with macros, taps and repair buffers.
      - 0 router markers; 0 in sign-off, 1,147 at the checker's tile edges
      - 24,453
      - :doc:`r21_views_antenna`
+   * - r22
+     - c419d0e, ``TLV_MAX`` 4, at 1883967
+     - sign-off again on r21's final database, read for the shift mode's ``scan_out`` timing: 16 of 16 timed at SS, TT and FF; ``SIGNOFF PASS``, 29 passed
+     - +4.34 (extracted, sign-off)
+     - 0
+     - +4.45 at FF (sign-off)
+     - 0
+     - 0 in sign-off
+     - 24,453
+     - :doc:`r22_shift_scan_out`

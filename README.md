@@ -20,7 +20,9 @@ the same figures and the same verdict (`runs/r15_ttl_patch.rst`). Run r21 built 
 empty build folder with the shift-mode hand-off views and the antenna guard (flow at e0aea6b,
 RTL c419d0e) and repeated r13's routed database and figures: `SIGNOFF PASS`, 28 passed (the lock
 check among them), every own check passing, `runs/signoff.csv` unchanged
-(`runs/r21_views_antenna.rst`).
+(`runs/r21_views_antenna.rst`). Run r22 ran the sign-off again on r21's database at 1883967 and
+read its shift mode's port timing: `SIGNOFF PASS`, with every `scan_out` timed at each corner
+(`runs/r22_shift_scan_out.rst`).
 
 Release 1.3, the TTL rule of RFC 8300 made as a functional ECO on release 1.2's database, is in
 progress and **not signed off** (section Release 1.3 below).
@@ -38,14 +40,15 @@ from a report, a review or a failing test.
 
 Figures come from run r13 (`runs/r13_held_reroute.rst`): RTL c419d0e, flow at 8606e85. Run r21
 (flow at e0aea6b) repeated every one of them on the same routed database, and the hand-off
-views row is r21's. Timing is sign-off's, on extracted wires.
+views row is r21's. Run r22 (sign-off alone, at 1883967) repeated them again on r21's database
+and adds the shift mode's `scan_out` figures. Timing is sign-off's, on extracted wires.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | core_clk | 1.176 ns (850 MHz) at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | setup +4.34 ps at SS; +330 ps at TT, +414 ps at FF | sign-off, r13 |
 | hold | 8 ps uncertainty, every corner | +4.45 ps at FF, +12.3 ps at TT, +18.1 ps at SS, func and shift | sign-off, r13 |
 | scan_clk | 100 MHz, shift mode | setup +279 ps at SS, hold as func; 16 chains of 894 or 895 flops; shift simulation passes through every chain of the final netlist | sign-off and `scripts/scan_shift.sh`, r13 |
-| Port budgets | 470 ps in, 590 ps out, from the mean clock arrival | port registers within 31.0 ps of the mean in func, 33.3 ps in shift (limit 58.8) | sign-off, r13 |
+| Port budgets | 470 ps in, 590 ps out, from the mean clock arrival | port registers within 31.0 ps of the mean in func (limit 58.8) and 33.3 ps in shift (limit 500), the flops that launch `scan_out` among them; every `scan_out` timed in shift at SS, TT and FF, hold +67.7 ps at FF at worst | sign-off, r13 and r22 |
 | Clock slew | 60 ps at TT | 45.4 ps | sign-off, r13 |
 | Signal slew | Liberty's 320 ps | 277.1 ps at SS, no pin over; TT and FF pass | sign-off, r13 |
 | Latency | at most 15 cycles | 14 cycles | sign-off goals, r13 |
@@ -167,6 +170,9 @@ stage reruns only when the content of its inputs changes.
   100 worst endpoints at the cts stage in r07, r09 and r12, whose cts database r13 repeats; the worst one's launch clock arrives
   78 ps after its capture clock at SS).
 - Hold buffers: 7,030 in r10 to r13 against 12,854 in r06, 45% fewer, short of half.
+- No sign-off mode times a path that starts at `scan_en`, since the func mode holds it at 0 and
+  the shift mode at 1. The flow's shift session times and repairs its tree with a 0 ps budget,
+  and the shift hand-off views give the chip its setup and hold.
 - Synthesized size is 68,697 cells against the planned 50,000 (design review P2).
 - Mutant survivors: one comparison in the edit control (`region_high[3]` stuck at 1) that can
   change no output, since the constant it is compared with has that bit set, and two delay-line
@@ -195,7 +201,8 @@ own, then gave `SIGNOFF PASS`: 28 passed, the record check among them (22 figure
 band of `runs/signoff.csv`); lock, frozen, antenna, rebuilt, levels and faults were not
 applicable. In r21 the sign-off gave `SIGNOFF PASS` with 28 passed (lock among them) and every own check
 passing, and `--release` on its clone and database gave `SIGNOFF PASS` with 29 passed, the
-record check 22 of 22. The block is **signed off** at its targets; the items under Open items are not
+record check 22 of 22. In r22 the sign-off ran again on r21's clone and database at 1883967 and
+gave `SIGNOFF PASS`, 29 passed, every figure as r21's. The block is **signed off** at its targets; the items under Open items are not
 sign-off checks.
 
 The hand-off views (`make views`: GDS, abstract LEF, Liberty models of the func and of the shift
@@ -216,7 +223,9 @@ to a copy, and an ECO on release 1.2's final database, with its own sign-off lev
 (`signoff/terryn_spp_ttl.toml`, whose locked limits equal release 1.2's).
 
 **Release 1.3 is not signed off and not released.** Its first sign-off (run r19) failed, and
-the change is being built again with the fixes that it showed. The figures below come from runs
+the change is being built again with the fixes that it showed. Its sign-off configuration reads
+release 1.2's shift constraints, so its timing sign-off, pending with the rest, is to time every
+`scan_out` in the shift mode as release 1.2's does. The figures below come from runs
 r15 to r19 at 374c799 to 8ed562d (`runs/r15_ttl_patch.rst`, `runs/r17_ttl_eco.rst`,
 `runs/r18_ttl_finish.rst`, `runs/r19_ttl_signoff.rst`):
 
